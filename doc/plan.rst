@@ -1,0 +1,476 @@
+Bainbridge-BEVP block plan
+==========================
+
+Bainbridge-BEVP (block ``bevp``) is the height-bin voxel pooler of the
+agricultural vision processor. For every cell of a bird's-eye-view (BEV) grid
+it projects the cell into the feature maps of up to six cameras at four to
+eight height slices, interpolates the 32-channel INT8 features at each
+projected point, and pools them into one maximum and one mean per cell and
+channel. The results leave on a 256-bit AXI4-Stream port for the BEV network
+next to the block.
+
+The block is one flat ASAP7 design with seven SRAM macros, closed at 943 ps
+(1.06 GHz) at the SS corner (0.63 V, 100 C) with hold met at FF. This document
+is the specification. The ports and registers are specified in
+:doc:`interface`, and the findings of the plan's design review are kept in
+:doc:`design_review`.
+
+Operation
+---------
+
+You load the homography of every camera and slice into the homography table,
+set the job registers (slice count, map size, camera base addresses, tile
+count) and write the start command. The block then takes one BEV tile of
+8 x 8 cells after another from its descriptor FIFO, which you fill with
+descriptor commands. A descriptor gives the tile's position on the BEV grid and
+the mask of the cameras that see it.
+
+For each tile the block runs two channel passes (channels 0 to 15, then 16 to
+31). In each pass it visits the 64 cells in raster order, and for each cell
+every camera of the mask in ascending order and every slice, so the samples of
+one cell arrive back to back. One sample is one (cell, camera, slice, pass)
+tuple and carries 16 channels. With the tile cache warm, one sample enters and
+one sample leaves the pipeline every cycle, so a tile takes
+64 x cameras x slices x 2 cycles (3,072 cycles for three cameras at eight
+slices).
+
+Each tile's 128 result words are collected in one of two output buffers and
+streamed out while the next tile is pooled into the other. A job ends when the
+last beat of its last tile has been taken by the stream. The block then sets
+the done status and, if enabled, raises ``cfg_irq``.
+
+Data formats
+------------
+
+Homography table
+~~~~~~~~~~~~~~~~
+
+The table holds 64 entries of 256 bits, one per camera and slice. Entry
+``e = camera * 8 + slice``. Entry bits ``[24k+23:24k]`` hold coefficient
+``h_k`` (k = 0 to 8, signed two's complement, 24 bits) and bits 255 to 216 are
+zero. The coefficients map a BEV cell to the image plane of one camera at one
+height slice:
+
+.. math::
+
+   u_{num} = h_0 X + h_1 Y + h_2 \qquad
+   v_{num} = h_3 X + h_4 Y + h_5 \qquad
+   d = h_6 X + h_7 Y + h_8
+
+Only the ratios matter, so software can scale the coefficients freely.
+
+Feature maps
+~~~~~~~~~~~~
+
+Each camera's feature map lies in memory at its base address (1 KiB aligned).
+The map is ``width_tiles`` x ``height_tiles`` tiles of 8 x 8 pixels, each 1 to
+64 tiles, so a map is at most 512 x 512 pixels. Each tile is stored as two
+halves of 1,024 bytes, one for channels 0 to 15 and one for channels 16 to 31:
+
+.. math::
+
+   \text{address}(tx, ty, half) = base_{camera} + ((ty \cdot width\_tiles + tx) \cdot 2 + half) \cdot 1024
+
+Within a half, pixel (row r, column c) of the tile is at byte offset
+``(r * 8 + c) * 16`` and its channel ``16 * half + k`` at byte ``k``. So one
+32-beat burst of 256 bits reads one half tile, and beat ``b`` carries row
+``b / 4``, columns ``2 * (b % 4)`` (bits 127 to 0) and ``2 * (b % 4) + 1``
+(bits 255 to 128). Bytes are little-endian within a beat.
+
+Results
+~~~~~~~
+
+Each cell and pass gives two 128-bit words of 16 signed INT8 values: the
+maximum word and the mean word, with channel ``16 * pass + k`` in bits
+``[8k+7:8k]``. A tile gives 128 stream beats, pass 0 cells 0 to 63 then pass 1
+cells 0 to 63. Each beat carries the maximum word in ``tdata[127:0]`` and the
+mean word in ``tdata[255:128]``.
+
+Function
+--------
+
+The reference model (``model/bevp_model_pkg.sv``) implements this section bit
+for bit. Word lengths are chosen so that no product or sum can overflow, as in
+*Linear-Phase FIR Filter Implementation*, section 3.2 (multiplier and
+accumulator width), and results are narrowed once, at the end, by convergent
+(half-to-even) rounding and saturation, the choice recommended there. Signed
+products are formed as in *Signed Multiplication in Verilog*, section 2.2
+(two's complement multiplier): the unsigned coordinate gets a zero sign bit
+before it meets a signed coefficient. Half-to-even rounding of ``x / 2^k`` is written
+``rne(x, k)``: take ``q = floor(x / 2^k)`` and the remainder
+``r = x - q * 2^k``, then add one to ``q`` when ``r > 2^(k-1)``, or when
+``r = 2^(k-1)`` and ``q`` is odd. ``sat8(x)`` clamps ``x`` to -128 to 127.
+
+Cell coordinates
+~~~~~~~~~~~~~~~~
+
+Cell ``n`` (0 to 63) of the tile at descriptor position ``(tile_x, tile_y)``
+has the unsigned 10-bit grid coordinates ``X = 8 * tile_x + n % 8`` and
+``Y = 8 * tile_y + n / 8``.
+
+Projection
+~~~~~~~~~~
+
+``u_num``, ``v_num`` and ``d`` are computed exactly. Each product of a 24-bit
+signed coefficient and a 10-bit unsigned coordinate fits 34 bits, and each sum
+fits 35 bits signed, so no bit is lost.
+
+A sample whose denominator is not positive (``d <= 0``) is invalid and makes
+no lookup.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal of ``d`` (1 to 2^34 - 1) is formed in four fixed steps.
+
+1. Normalization. ``p`` is the position of the leading one of ``d`` (0 to 33).
+   The 17-bit mantissa is ``m = d >> (p - 16)`` when ``p >= 16`` (lower bits
+   dropped) and ``m = d << (16 - p)`` otherwise, so bit 16 of ``m`` is one.
+2. Seed. The index ``i = m[15:10]`` selects the 16-bit seed
+   ``S(i) = round(2^23 / (129 + 2i))``. The divisor is odd, so no tie occurs.
+   The table runs from ``S(0) = 65028`` to ``S(63) = 32897``.
+3. Refinement, one Newton-Raphson step. ``t = m * S`` (33 bits), then
+   ``e = 2^33 - t`` and ``y = (S * e) >> 32``. ``y`` is about ``2^32 / m`` and
+   fits 17 bits unsigned.
+4. Coordinates. ``u = (u_num * y) >>> (p + 10)`` and likewise ``v``, where
+   ``>>>`` is an arithmetic shift (rounding toward minus infinity) of the
+   52-bit signed product. ``u`` and ``v`` carry six fraction bits.
+
+Footprint and validity
+~~~~~~~~~~~~~~~~~~~~~~
+
+``x0 = u >>> 6`` and ``fx = u[5:0]``, and likewise ``y0`` and ``fy``. The
+footprint is the 2 x 2 pixel block with the corners ``(x0, y0)`` and
+``(x0 + 1, y0 + 1)``. With ``W = 8 * width_tiles`` and
+``H = 8 * height_tiles`` the sample is valid only if ``d > 0``,
+``0 <= x0 <= W - 2`` and ``0 <= y0 <= H - 2``. An invalid sample makes no
+lookup and adds nothing to its cell.
+
+The four pixels of a footprint differ in row and column parity, so each lies
+in a different tile bank: bank ``2 * (y % 2) + (x % 2)``.
+
+A sample is also invalid when a tile of its footprint cannot be fetched because
+every fetch of it ends with an error response (see `Tile cache`_).
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each channel, with ``P00 = F(x0, y0)``, ``P01 = F(x0 + 1, y0)``,
+``P10 = F(x0, y0 + 1)`` and ``P11 = F(x0 + 1, y0 + 1)``:
+
+.. math::
+
+   a = P_{00} (64 - fx) + P_{01} fx \qquad
+   b = P_{10} (64 - fx) + P_{11} fx \qquad
+   s = a (64 - fy) + b\, fy
+
+``a`` and ``b`` are exact with six fraction bits (15 bits signed) and ``s`` is
+exact with twelve (21 bits signed). The lane result is
+``i = rne(s, 8)``: a 12-bit signed value with four fraction bits (Q7.4), -2048
+to 2032. The RTL may form ``a`` as ``64 * P00 + (P01 - P00) * fx``, which is
+the same number.
+
+Pooling
+~~~~~~~
+
+For each cell, pass and channel, over the valid samples of the cell:
+
+=========  ===========================================  ==============
+value      definition                                   width
+=========  ===========================================  ==============
+count      number of valid samples (0 to 48)             6 bits
+max        largest ``i``                                 12 bits signed
+sum        sum of ``i``, never overflows (at most        18 bits signed
+           48 x 2048 in magnitude)
+=========  ===========================================  ==============
+
+The first sample of a cell (valid or not) starts a new count and sum. The
+maximum is loaded by a valid sample when the count so far is zero or the
+sample is larger.
+
+Results
+~~~~~~~
+
+=========  ===========================================================
+result     definition
+=========  ===========================================================
+maximum    ``sat8(rne(max, 4))``, or 0 when count is 0
+mean       ``sat8(rne(sum * R(count), 20))``, or 0 when count is 0
+=========  ===========================================================
+
+``R(c) = round(2^16 / c)`` for c = 1 to 48 is the count reciprocal table,
+17 bits unsigned (``R(1) = 65536``). No tie occurs. The product is 35 bits
+signed. The table value makes the mean differ from an exact division by at
+most one in a few thousand cases, and this rounding is part of the function.
+
+Tile cache
+~~~~~~~~~~
+
+The cache holds 16 half tiles, fully associative. A tag is the camera (3 bits),
+the tile position ``(x / 8, y / 8)`` (6 bits each) and the half (the pass). A
+start clears every valid bit, so a job never hits a tile of an earlier frame.
+
+Each valid sample looks up the tiles of its four pixels. For each missing tile
+of the footprint, in the order ``P00, P01, P10, P11`` with repeats removed,
+the fill unit issues one 32-beat burst. Its entry is the lowest-numbered
+invalid entry if there is one, otherwise the entry at the replacement pointer.
+The pointer advances by one (modulo 16) each time it chooses an entry and
+skips any entry that holds a tile of the waiting footprint.
+
+A fill that gets an error response (``rresp`` SLVERR or DECERR) on any beat
+leaves its entry invalid. The waiting sample is then invalid, the error status
+is set, and the job runs to its end. A later sample that needs the same tile
+fetches it again. Because the fetch of a given address either fails or not,
+the result of a job does not depend on latency.
+
+Sequencing
+~~~~~~~~~~
+
+A start copies the job registers into the core, clears the tags and sets the
+busy level. The sequencer then starts a tile when a descriptor is in the FIFO,
+an output buffer is free and fewer than ``TILES`` tiles of the job have
+started. Descriptors left over after the job's last tile stay in the FIFO for
+the next job. An empty FIFO makes the sequencer wait.
+
+Pipeline
+--------
+
+Everything below runs on ``clk``. Stages 1 to 6 stall together while a miss
+is being filled. Stages 7 and 8 never stall: bubbles flow through them while
+the front is stalled.
+
+======  ==============================================  ======
+stage   work                                            cycles
+======  ==============================================  ======
+1       sequencer issue (cell, camera, slice, pass)     1
+2       homography SRAM read, coefficient register      2
+3       numerators and denominator (multiply, add)      3
+4       reciprocal, coordinates, validity, footprint    6
+5       tag lookup (four ports), miss register          1
+6       bank address, bank SRAM read                    1
+7       bank data register, crossbar, interpolation     4
+8       pooling update                                  1
+9       finalize (mean product, rounding, saturation)   3
+10      output buffer write (maximum, then mean word)   2
+======  ==============================================  ======
+
+Stalls and the homography read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The homography SRAM output changes on every read. While the front is stalled,
+the register after the SRAM never takes another sample's coefficients: the
+SRAM is read again at the waiting sample's entry in the last stall cycle.
+Table writes from a commit use a cycle in which the projection does not read
+the table: a stall cycle other than the last, or a bubble made by holding the
+sequencer for one cycle. A sample whose table read comes after the write cycle
+sees the new entry, and every earlier one sees the old entry. To get a
+defined result, commit only while the job does not use the entry.
+
+Misses
+~~~~~~
+
+A miss is registered at stage 5 and stalls stages 1 to 6 through the clock
+gates of their registers. The missing sample waits in stage 6 until its tiles
+are filled, then looks up again. While the front is stalled, stage 5 repeats
+its lookup every cycle, so the entry numbers it passes on are those of the tags
+when it moves. Fill beats are written only while stage 6 holds no sample that
+still reads the banks. Each beat is written into the two banks of its row
+parity in one cycle.
+
+Pooling loop
+~~~~~~~~~~~~
+
+The pooling update is the one-cycle loop of the design: the running maximum,
+sum and count of each lane, with the first-sample and valid selects. It must
+close in one cycle at SS with the SLVT share under its cap, and it is the
+first path to read after each synthesis. Finalize starts when the last sample
+of a cell leaves the loop, and the two result words are written into the
+tile's output buffer in the next two cycles. A cell has at least four samples,
+so the writes of one cell end before the next cell's finalize.
+
+Output
+~~~~~~
+
+The output buffer of a tile is chosen when the tile starts, and a tile starts
+only when a buffer is free, so pooling never waits for the stream. When the
+last word of a tile is written, the stream reads the buffer one word a cycle,
+two words to a beat, through a registered skid buffer, with ``tuser`` on the
+first beat and ``tlast`` on the last beat of the tile. The buffer is free
+again when its last beat has been taken.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk`` (943 ps) runs the core. ``cfg_clk`` (1,886 ps) runs the AXI4-Lite port
+and the register file. The chip's clock controller makes ``cfg_clk`` by
+dividing ``clk`` by two, and the rising edges of ``cfg_clk`` coincide at the
+pins with every second rising edge of ``clk``. Both clocks are timed together,
+so every path between them is a synchronous path checked by STA, and no
+synchronizer stands between the domains.
+
+Crossings follow two rules. A level that crosses from ``clk`` to ``cfg_clk``
+is held for at least two core cycles. A command that crosses from ``cfg_clk``
+to ``clk`` is a toggle, and the core keeps a copy of it. The core acts once on
+each change of the toggle and then loads its copy. The copy is also the
+acknowledgement: the command is pending while toggle and copy differ, and
+``bevp_cfg`` refuses a second command of the same kind, or a write to the
+registers that the pending command reads, until the copy follows. Data that a
+command carries is stable while the command is pending.
+
+The two clock trees are built separately, and the ``cfg_clk`` tree is balanced
+to the mean insertion delay of the ``clk`` tree at the registers that cross
+between the domains, within 30 ps at both corners. The skew between the two
+clock pins at the block's boundary is the chip's integration requirement:
+at most 20 ps at every corner. It is added to the setup and hold uncertainty
+of every path between the two clocks in the ``func`` constraints.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and is the ARESETn of the AXI4 read and
+AXI4-Stream ports. ``cfg_rst_n`` resets the ``cfg_clk`` domain and is the
+ARESETn of the AXI4-Lite port. Each is asserted asynchronously and enters its
+domain through ``bevp_reset_sync``: two flops with asynchronous clear followed
+by two flops without. The domain's synchronous reset, and the reset indication
+that the other domain reads, come from the fourth flop, so assertion as well as
+release reaches the logic on a clock edge, and no asynchronous edge reaches
+the other domain. Only the first two flops have an asynchronous clear. Every
+other control register takes the synchronous reset, and datapath registers
+have none.
+
+The domain's reset is asserted two edges after its input falls and released
+four edges after it rises.
+
+A reset of ``clk`` alone (``rst_n``):
+
+- ends the running job: busy falls, the descriptor FIFO is emptied, the tags
+  are cleared, and the stream and read ports drop their valid signals;
+- keeps every ``cfg_clk`` register, the status bits and the table contents;
+- cancels a command that is pending when it starts, with no effect;
+- makes start, commit and descriptor writes get SLVERR, with no effect, while
+  it lasts. The register file still answers.
+
+A reset of ``cfg_clk`` alone (``cfg_rst_n``):
+
+- clears every register of ``bevp_cfg``, the status and the interrupt, and
+  cancels a pending command with no effect;
+- never disturbs a running job, because the core works only from its own
+  copies;
+- makes the AXI4-Lite port accept nothing while it lasts.
+
+While either reset is asserted, the core's copy of each toggle, and the
+register file's copy of each event toggle from the core, is loaded from the
+toggle itself, so a reset of one domain alone never creates a command or an
+event.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+========== ====================== =============================================
+reset      minimum low time       reason
+========== ====================== =============================================
+rst_n      8 ``clk`` cycles       2 edges to assert, then 2 ``cfg_clk`` edges
+                                  (4 core cycles) so that the register file
+                                  sees the indication, and margin for the
+                                  toggle copies
+cfg_rst_n  4 ``cfg_clk`` cycles   2 edges to assert, then 2 edges so that the
+                                  core loads every toggle copy while the
+                                  indication is high
+========== ====================== =============================================
+
+Modes
+~~~~~
+
+In ``func`` mode ``scan_en`` is low. In ``shift`` mode the tester drives
+``clk`` and ``cfg_clk`` from one 100 MHz source and holds ``scan_en`` high.
+The flow stitches eight chains of equal length (within one flop) by location.
+A chain holds the flops of one clock, or changes clock only through a lockup
+latch. The reset synchronizers are in no chain. Every clock gate has its test
+enable driven by ``scan_en``.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+Each unit is one module in ``rtl/``. ``LANES`` is 16.
+
+================== ===========================================================
+module             contents
+================== ===========================================================
+bevp               top, unit wiring, boundary registers
+bevp_cfg           AXI4-Lite subordinate, register file, commands, status
+bevp_seq           job copy, descriptor FIFO (4 entries), tile, pass, cell,
+                   camera and slice counters, output buffer choice
+bevp_hom_table     table SRAM, commit slotting, coefficient register
+bevp_proj          numerators, denominator, coordinates, validity
+bevp_recip         normalization, seed table, refinement step
+bevp_tags          16 tags, four lookup ports, victim choice
+bevp_fill          AXI4 read manager, burst addresses, beat writes, drain
+bevp_banks         four tile bank SRAMs, read registers
+bevp_xbar          512 bits of bank data to the four pixels of each lane
+bevp_interp_lane   interpolation of one channel
+bevp_pool_lane     running maximum and sum, finalize of one channel
+bevp_pool_ctrl     count, first-sample flag, count reciprocal table, output
+                   buffer write address
+bevp_outbuf        two output SRAMs, AXI4-Stream with a skid buffer
+bevp_clock_gate    integrated clock gate with test enable
+bevp_reset_sync    reset synchronizer
+bevp_sram_*        SRAM macro wrappers
+================== ===========================================================
+
+Memories
+~~~~~~~~
+
+========================== ===================== ==============================
+instance                   macro                 use
+========================== ===================== ==============================
+``u_hom``                  ``fakeram7_64x256``   homography table
+``u_bank0`` to ``u_bank3`` ``fakeram_256x128``   tile cache, 16 tiles x 16
+                                                 pixels per bank
+``u_out0``, ``u_out1``     ``fakeram_256x128``   output buffers, 64 cells x
+                                                 2 passes x 2 words
+========================== ===================== ==============================
+
+Tile bank address: ``entry * 16 + (row / 2) * 4 + column / 2``, with row and
+column inside the tile. Output buffer address: ``pass * 128 + cell * 2``
+(maximum) and ``+ 1`` (mean). Every SRAM output is registered before any
+logic. The macros' Liberty views are typical only (clock to output 218 ps,
+setup 50 ps), so they carry a 10% derate and every figure that depends on them
+is an estimate. The kit's 256x128 model ORs writes into the old word and its
+64x256 model is an empty stub, so the project's own simulation models in
+``model/`` stand in for both.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+================= ========= ============== ==============================
+interface         clock     external delay internal share
+================= ========= ============== ==============================
+AXI4 read         clk       470 ps         473 ps
+AXI4-Stream       clk       380 ps         563 ps
+AXI4-Lite, irq    cfg_clk   850 ps         1,036 ps
+================= ========= ============== ==============================
+
+The internal share is the period less the external delay, before uncertainty
+(30 ps setup, 8 ps hold) and OCV (5% early and late, 10% on the SRAMs). Every
+port is registered at the boundary, so the share covers only the clock to
+output or the setup and the wire to the edge. Between ``clk`` and ``cfg_clk``
+the 20 ps pin skew is added to the uncertainty.
+
+Size
+~~~~
+
+At 16 lanes the plan estimates 48,000 cells before scan and clock tree, about
+44,000 after mapping, and 50,000 placed. The measured counts are in the run
+records.
+
+Verification
+------------
+
+The testbench in ``tb/`` checks every output beat and every AXI4-Lite response
+against the reference model. Its runs are listed in ``tb/README.rst``.
