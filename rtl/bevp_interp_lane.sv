@@ -59,8 +59,9 @@ module bevp_interp_lane
     .gated_clock(vertical_clock)
   );
 
-  // Take differences so that the next stage forms a and b - a with one 6-bit
-  // multiply each, leaving the vertical step a single multiply-add.
+  // Take differences first, so that a = 64 P00 + (P01 - P00) fx and
+  // b - a = 64 (P10 - P00) + (P11 - P10 - P01 + P00) fx each need one 6-bit
+  // multiply, and s = 64 a + (b - a) fy needs one more.
   logic signed [7:0] base;
   logic signed [8:0] top_step;
   logic signed [8:0] left_step;
@@ -78,29 +79,46 @@ module bevp_interp_lane
   end
 
   // blend along x
+  logic signed [14:0] top_sum;
+  logic signed [15:0] step_sum;
   logic signed [14:0] top_row;
   logic signed [15:0] row_step;
   logic        [5:0]  horizontal_fy;
 
+  // Sum shifted rows rather than using a product operator, so that synthesis
+  // builds one carry-save tree with a single carry-propagate adder.
+  always_comb begin
+    top_sum = 15'(base) <<< 6;
+    step_sum = 16'(left_step) <<< 6;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      top_sum = top_sum + (edge_fx[bit_index] ? 15'(top_step) <<< bit_index : 15'sd0);
+      step_sum = step_sum + (edge_fx[bit_index] ? 16'(cross_step) <<< bit_index : 16'sd0);
+    end
+  end
+
   always_ff @(posedge horizontal_clock) begin
-    top_row <= (15'(base) <<< 6) + 15'(top_step * $signed({1'b0, edge_fx}));
-    row_step <= (16'(left_step) <<< 6) + 16'(cross_step * $signed({1'b0, edge_fx}));
+    top_row <= top_sum;
+    row_step <= step_sum;
     horizontal_fy <= edge_fy;
   end
 
-  // blend along y
+  // blend along y, with half an output step added for rounding
   logic signed [19:0] blend;
-  logic               round_up;
-  logic        [11:0] quotient;
+  logic               tie;
 
-  assign blend = (20'(top_row) <<< 6) + 20'(row_step * $signed({1'b0, horizontal_fy}));
+  always_comb begin
+    blend = (20'(top_row) <<< 6) + 20'sd128;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      blend = blend + (horizontal_fy[bit_index] ? 20'(row_step) <<< bit_index : 20'sd0);
+    end
+  end
 
-  // round half to even
-  assign quotient = blend[19:8];
-  assign round_up = blend[7] & (blend[8] | (|blend[6:0]));
+  // Clear the result's low bit on an exact half, which gives round half to
+  // even after the added half has carried into an odd quotient.
+  assign tie = blend[7:0] == 8'd0;
 
   always_ff @(posedge vertical_clock) begin
-    out_value <= quotient + 12'(round_up);
+    out_value <= {blend[19:9], blend[8] & ~tie};
   end
 
 endmodule

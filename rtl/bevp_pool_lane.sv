@@ -92,56 +92,68 @@ module bevp_pool_lane
     running_sum <= (in_first ? '0 : running_sum) + (in_sample_valid ? SUM_WIDTH'($signed(in_value)) : '0);
   end
 
-  // The mean product is split on final_recip bit 9 so that each half is an
-  // 18 x 9 multiply. final_recip arrives in the cycle after the last sample.
-  logic signed [26:0] product_low;
-  logic signed [25:0] product_high;
+  // Form the mean product in two passes through one carry-save array, low
+  // nine bits of final_recip in the first cycle and the high eight in the
+  // second. The next cell's finalize starts four cycles later at the
+  // earliest, so the array is always free. The first pass adds half an
+  // output step for rounding.
+  logic        [8:0]           low_digits;
+  logic        [8:0]           high_digits;
+  logic signed [26:0]          array_sum;
+  logic signed [SUM_WIDTH-1:0] sum_hold;
+  logic signed [26:0]          product_low;
+  logic signed [25:0]          product_high;
+
+  assign low_digits = {9{cell_done}} & final_recip[8:0];
+  assign high_digits = {9{product_valid}} & {1'b0, final_recip[16:9]};
+
+  always_comb begin
+    array_sum = 27'(cell_done) <<< 19;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      array_sum = array_sum + ((low_digits[bit_index] ? 27'(running_sum) <<< bit_index : 27'sd0)
+                             | (high_digits[bit_index] ? 27'(sum_hold) <<< bit_index : 27'sd0));
+    end
+  end
+
+  // round and saturate the maximum, which can only overflow upwards
+  logic signed [12:0] max_half;
   logic        [8:0]  max_rounded;
-  logic               max_up;
   logic               max_clip;
   logic        [7:0]  max_result;
   logic        [7:0]  max_product;
 
-  assign max_up = running_max[3] & (running_max[4] | (|running_max[2:0]));
-  assign max_rounded = 9'($signed(running_max[11:4])) + 9'(max_up);
-
-  // saturate the maximum, which can only overflow upwards
+  assign max_half = 13'(running_max) + 13'sd8;
+  assign max_rounded = {max_half[12:5], max_half[4] & (max_half[3:0] != 4'd0)};
   assign max_clip = ~max_rounded[8] & max_rounded[7];
   assign max_result = {8{seen}} & {max_rounded[7] & ~max_clip, max_rounded[6:0] | {7{max_clip}}};
 
   always_ff @(posedge product_clock) begin
-    product_low <= running_sum * $signed({1'b0, final_recip[8:0]});
-    product_high <= running_sum * $signed({1'b0, final_recip[16:9]});
+    sum_hold <= running_sum;
+    product_low <= array_sum;
     max_product <= max_result;
   end
 
-  // add the product halves
-  logic signed [34:0] mean_product;
-  logic        [14:0] mean_quotient;
-  logic               mean_half;
-  logic               mean_sticky;
-  logic        [7:0]  max_rounding;
-
-  assign mean_product = 35'(product_low) + (35'(product_high) <<< 9);
+  // take the high pass
+  logic [7:0] max_rounding;
 
   always_ff @(posedge rounding_clock) begin
-    mean_quotient <= mean_product[34:20];
-    mean_half <= mean_product[19];
-    mean_sticky <= |mean_product[18:0];
+    product_high <= array_sum[25:0];
     max_rounding <= max_product;
   end
 
-  // round and saturate the mean
-  logic [15:0] mean_rounded;
-  logic        mean_up;
-  logic        mean_clip;
+  // add the passes, fix ties and saturate the mean
+  logic signed [25:0] mean_product;
+  logic        [14:0] mean_rounded;
+  logic               mean_tie;
+  logic               mean_clip;
 
-  assign mean_up = mean_half & (mean_sticky | mean_quotient[0]);
-  assign mean_rounded = 16'($signed(mean_quotient)) + 16'(mean_up);
-  assign mean_clip = (mean_rounded[15:7] != '0) & (mean_rounded[15:7] != '1);
+  assign mean_product = product_high + 26'(product_low >>> 9);
+  assign mean_tie = (product_low[8:0] == 9'd0) & (mean_product[10:0] == 11'd0);
+  assign mean_rounded = {mean_product[25:12], mean_product[11] & ~mean_tie};
+  assign mean_clip = (mean_rounded[14:7] != '0) & (mean_rounded[14:7] != '1);
 
   always_ff @(posedge result_clock) begin
-    out_mean <= {mean_rounded[15], (mean_rounded[6:0] & ~{7{mean_clip}}) | {7{mean_clip & ~mean_rounded[15]}}};
+    out_mean <= {mean_rounded[14], (mean_rounded[6:0] & ~{7{mean_clip}}) | {7{mean_clip & ~mean_rounded[14]}}};
     out_max <= max_rounding;
   end
 
