@@ -23,11 +23,9 @@ module bevp_proj
   output logic [5:0]            out_fy
 );
 
-  localparam int RECIP_LATENCY = 4;
-
   // carry valid and side fields
-  logic [PROJ_LATENCY-2:0] valid_pipe;
-  logic [SIDE_WIDTH-1:0]   side_pipe [PROJ_LATENCY-1];
+  logic [PROJ_LATENCY-2:0]                 valid_pipe;
+  logic [PROJ_LATENCY-2:0][SIDE_WIDTH-1:0] side_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -40,111 +38,166 @@ module bevp_proj
   end
 
   always_ff @(posedge clk) begin
-    side_pipe[0] <= in_side;
-    for (int stage = 1; stage < PROJ_LATENCY - 1; stage++) begin
-      side_pipe[stage] <= side_pipe[stage - 1];
-    end
+    side_pipe <= {side_pipe[PROJ_LATENCY-3:0], in_side};
     out_side <= side_pipe[PROJ_LATENCY-2];
   end
 
-  // Split each coordinate into 5-bit halves, so that every product in the
-  // first stage has five partial products. Rows are u, v and d.
-  logic signed [28:0] x_low    [3];
-  logic signed [28:0] x_high   [3];
-  logic signed [28:0] y_low    [3];
-  logic signed [28:0] y_high   [3];
-  logic signed [23:0] constant [3];
+  // Multiply by each 5-bit half of X and Y. Rows 0, 1 and 2 are u, v and d.
+  logic [2:0][28:0] x_low;
+  logic [2:0][28:0] x_high;
+  logic [2:0][28:0] y_low;
+  logic [2:0][28:0] y_high;
+  logic [2:0][23:0] offset;
+  logic [2:0][28:0] x_low_sum;
+  logic [2:0][28:0] x_high_sum;
+  logic [2:0][28:0] y_low_sum;
+  logic [2:0][28:0] y_high_sum;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int row = 0; row < 3; row++) begin
-      x_low[row] <= $signed(in_coefficients[72*row +: 24]) * $signed({1'b0, in_cell_x[4:0]});
-      x_high[row] <= $signed(in_coefficients[72*row +: 24]) * $signed({1'b0, in_cell_x[9:5]});
-      y_low[row] <= $signed(in_coefficients[72*row+24 +: 24]) * $signed({1'b0, in_cell_y[4:0]});
-      y_high[row] <= $signed(in_coefficients[72*row+24 +: 24]) * $signed({1'b0, in_cell_y[9:5]});
-      constant[row] <= $signed(in_coefficients[72*row+48 +: 24]);
+      x_low_sum[row] = '0;
+      x_high_sum[row] = '0;
+      y_low_sum[row] = '0;
+      y_high_sum[row] = '0;
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        x_low_sum[row] = x_low_sum[row] + (in_cell_x[bit_index] ? 29'($signed(in_coefficients[72*row +: 24])) << bit_index : 29'd0);
+        x_high_sum[row] = x_high_sum[row] + (in_cell_x[5 + bit_index] ? 29'($signed(in_coefficients[72*row +: 24])) << bit_index : 29'd0);
+        y_low_sum[row] = y_low_sum[row] + (in_cell_y[bit_index] ? 29'($signed(in_coefficients[72*row+24 +: 24])) << bit_index : 29'd0);
+        y_high_sum[row] = y_high_sum[row] + (in_cell_y[5 + bit_index] ? 29'($signed(in_coefficients[72*row+24 +: 24])) << bit_index : 29'd0);
+      end
     end
   end
 
-  // sum numerators and denominator
-  logic signed [34:0] row_sum [3];
-
   always_ff @(posedge clk) begin
+    x_low <= x_low_sum;
+    x_high <= x_high_sum;
+    y_low <= y_low_sum;
+    y_high <= y_high_sum;
     for (int row = 0; row < 3; row++) begin
-      row_sum[row] <= 35'(x_low[row]) + (35'(x_high[row]) <<< 5) + 35'(y_low[row]) + (35'(y_high[row]) <<< 5) + 35'(constant[row]);
+      offset[row] <= in_coefficients[72*row+48 +: 24];
     end
   end
 
-  // take the reciprocal
-  logic [16:0] reciprocal;
-  logic [5:0]  position;
+  // add numerators and denominator
+  logic [2:0][34:0] row_sum;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 3; row++) begin
+      row_sum[row] <= 35'($signed(x_low[row])) + (35'($signed(x_high[row])) << 5)
+                    + 35'($signed(y_low[row])) + (35'($signed(y_high[row])) << 5)
+                    + 35'($signed(offset[row]));
+    end
+  end
+
+  // take the reciprocal as seed plus correction
+  logic        [15:0] seed;
+  logic signed [9:0]  correction;
+  logic        [5:0]  position;
 
   bevp_recip u_recip (
     .clk(clk),
     .in_denominator(row_sum[2][33:0]),
-    .out_reciprocal(reciprocal),
+    .out_seed(seed),
+    .out_correction(correction),
     .out_position(position)
   );
 
-  // wait for the reciprocal
-  logic signed [34:0] numerator_pipe [RECIP_LATENCY][2];
-  logic               positive_pipe  [RECIP_LATENCY];
+  // wait for the seed
+  logic [1:0][1:0][34:0] numerator_wait;
+  logic [1:0]            positive_wait;
 
   always_ff @(posedge clk) begin
-    numerator_pipe[0][0] <= row_sum[0];
-    numerator_pipe[0][1] <= row_sum[1];
-    positive_pipe[0] <= ~row_sum[2][34] & (row_sum[2] != '0);
-    for (int stage = 1; stage < RECIP_LATENCY; stage++) begin
-      numerator_pipe[stage] <= numerator_pipe[stage - 1];
-      positive_pipe[stage] <= positive_pipe[stage - 1];
+    numerator_wait <= {numerator_wait[0], row_sum[1], row_sum[0]};
+    positive_wait <= {positive_wait[0], ~row_sum[2][34] & (row_sum[2] != '0)};
+  end
+
+  // multiply the numerators by each half of the seed
+  logic [1:0][42:0] seed_low_sum;
+  logic [1:0][42:0] seed_high_sum;
+  logic [1:0][42:0] seed_low;
+  logic [1:0][42:0] seed_high;
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      seed_low_sum[axis] = '0;
+      seed_high_sum[axis] = '0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        seed_low_sum[axis] = seed_low_sum[axis] + (seed[bit_index] ? 43'($signed(numerator_wait[1][axis])) << bit_index : 43'd0);
+        seed_high_sum[axis] = seed_high_sum[axis] + (seed[8 + bit_index] ? 43'($signed(numerator_wait[1][axis])) << bit_index : 43'd0);
+      end
     end
   end
 
-  // multiply by the reciprocal halves
-  logic signed [43:0] product_low  [2];
-  logic signed [42:0] product_high [2];
-  logic               product_positive;
-  logic [5:0]         product_position;
+  always_ff @(posedge clk) begin
+    seed_low <= seed_low_sum;
+    seed_high <= seed_high_sum;
+  end
+
+  // add the seed halves
+  logic [1:0][50:0] seeded;
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
-      product_low[axis] <= numerator_pipe[RECIP_LATENCY-1][axis] * $signed({1'b0, reciprocal[8:0]});
-      product_high[axis] <= numerator_pipe[RECIP_LATENCY-1][axis] * $signed({1'b0, reciprocal[16:9]});
+      seeded[axis] <= 51'($signed(seed_low[axis])) + (51'($signed(seed_high[axis])) << 8);
     end
-    product_positive <= positive_pipe[RECIP_LATENCY-1];
+  end
+
+  // wait for the correction
+  logic [2:0][1:0][34:0] numerator_hold;
+  logic [1:0][50:0]      seeded_hold;
+  logic [3:0]            positive_hold;
+
+  always_ff @(posedge clk) begin
+    numerator_hold <= {numerator_hold[1:0], numerator_wait[1]};
+    seeded_hold <= seeded;
+    positive_hold <= {positive_hold[2:0], positive_wait[1]};
+  end
+
+  // add the corrected products
+  logic [1:0][51:0] product_sum;
+  logic [1:0][51:0] product;
+  logic [5:0]       product_position;
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      product_sum[axis] = 52'($signed(seeded_hold[axis]));
+      for (int bit_index = 0; bit_index < 9; bit_index++) begin
+        product_sum[axis] = product_sum[axis] + (correction[bit_index] ? 52'($signed(numerator_hold[2][axis])) << bit_index : 52'd0);
+      end
+      product_sum[axis] = product_sum[axis] - (correction[9] ? 52'($signed(numerator_hold[2][axis])) << 9 : 52'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= product_sum;
     product_position <= position;
   end
 
-  // add the product halves
-  logic signed [51:0] coordinate_product [2];
-  logic               shift_positive;
-  logic [5:0]         shift_position;
+  // Shift to six fraction bits. A coordinate is on the map when its product
+  // is not negative and has no bit at or above position + 25, which leaves
+  // x0 and y0 below 512 before the map size check.
+  logic [1:0][14:0] coordinate;
+  logic [1:0]       in_range;
+  logic [9:0]       x_limit;
+  logic [9:0]       y_limit;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      coordinate_product[axis] <= 52'(product_low[axis]) + (52'(product_high[axis]) <<< 9);
+      coordinate[axis] = 15'($signed(product[axis]) >>> (product_position + 6'd10));
+      in_range[axis] = ~product[axis][51] & ((product[axis][50:25] & (26'h3ffffff << product_position)) == '0);
     end
-    shift_positive <= product_positive;
-    shift_position <= product_position;
   end
 
-  // scale to six fraction bits and check the footprint
-  logic signed [51:0] coordinate [2];
-  logic [9:0]         x_limit;
-  logic [9:0]         y_limit;
-  logic               on_map;
-
-  assign coordinate[0] = coordinate_product[0] >>> (shift_position + 6'd10);
-  assign coordinate[1] = coordinate_product[1] >>> (shift_position + 6'd10);
   assign x_limit = {width_tiles, 3'b000} - 10'd2;
   assign y_limit = {height_tiles, 3'b000} - 10'd2;
-  assign on_map = (coordinate[0][51:15] == '0) & ({1'b0, coordinate[0][14:6]} <= x_limit)
-                & (coordinate[1][51:15] == '0) & ({1'b0, coordinate[1][14:6]} <= y_limit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_sample_valid <= 1'b0;
     end else begin
-      out_sample_valid <= shift_positive & on_map;
+      out_sample_valid <= positive_hold[3] & (&in_range)
+                        & ({1'b0, coordinate[0][14:6]} <= x_limit)
+                        & ({1'b0, coordinate[1][14:6]} <= y_limit);
     end
   end
 
