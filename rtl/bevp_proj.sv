@@ -23,6 +23,13 @@ module bevp_proj
   output logic [5:0]            out_fy
 );
 
+  // pick 0, 1, 2 or 3 times a numerator for one radix-4 digit of the seed
+  function automatic logic [42:0] seed_multiple(logic [1:0] digit, logic [34:0] single, logic [36:0] triple);
+    return ({43{digit == 2'd1}} & 43'($signed(single)))
+         | ({43{digit == 2'd2}} & (43'($signed(single)) << 1))
+         | ({43{digit == 2'd3}} & 43'($signed(triple)));
+  endfunction
+
   // carry valid and side fields
   logic [PROJ_LATENCY-2:0]                 valid_pipe;
   logic [PROJ_LATENCY-2:0][SIDE_WIDTH-1:0] side_pipe;
@@ -90,47 +97,61 @@ module bevp_proj
   end
 
   // take the reciprocal as seed plus correction
-  logic        [15:0] seed;
-  logic signed [9:0]  correction;
-  logic        [5:0]  position;
+  logic [15:0] seed;
+  logic [4:0]  digit_one;
+  logic [4:0]  digit_two;
+  logic [4:0]  digit_negative;
+  logic [5:0]  position;
 
   bevp_recip u_recip (
     .clk(clk),
     .in_denominator(row_sum[2][33:0]),
     .out_seed(seed),
-    .out_correction(correction),
+    .out_digit_one(digit_one),
+    .out_digit_two(digit_two),
+    .out_digit_negative(digit_negative),
     .out_position(position)
   );
 
-  // wait for the seed
-  logic [1:0][1:0][34:0] numerator_wait;
-  logic [1:0]            positive_wait;
+  // triple the numerators for radix-4 digits of the seed
+  logic [1:0][34:0] numerator_wait;
+  logic [1:0][36:0] triple_wait;
+  logic [1:0][34:0] numerator_seed;
+  logic [1:0][36:0] triple_seed;
+  logic [1:0]       positive_wait;
 
   always_ff @(posedge clk) begin
-    numerator_wait <= {numerator_wait[0], row_sum[1], row_sum[0]};
+    numerator_wait <= {row_sum[1], row_sum[0]};
+    for (int axis = 0; axis < 2; axis++) begin
+      triple_wait[axis] <= 37'($signed(row_sum[axis])) + (37'($signed(row_sum[axis])) << 1);
+    end
+    numerator_seed <= numerator_wait;
+    triple_seed <= triple_wait;
     positive_wait <= {positive_wait[0], ~row_sum[2][34] & (row_sum[2] != '0)};
   end
 
   // multiply the numerators by each half of the seed
-  logic [1:0][42:0] seed_low_sum;
-  logic [1:0][42:0] seed_high_sum;
-  logic [1:0][42:0] seed_low;
-  logic [1:0][42:0] seed_high;
+  logic [1:0][42:0] low_sum;
+  logic [1:0][42:0] high_sum;
+  logic [1:0][42:0] seeded_low;
+  logic [1:0][42:0] seeded_high;
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      seed_low_sum[axis] = '0;
-      seed_high_sum[axis] = '0;
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        seed_low_sum[axis] = seed_low_sum[axis] + (seed[bit_index] ? 43'($signed(numerator_wait[1][axis])) << bit_index : 43'd0);
-        seed_high_sum[axis] = seed_high_sum[axis] + (seed[8 + bit_index] ? 43'($signed(numerator_wait[1][axis])) << bit_index : 43'd0);
+      low_sum[axis] = '0;
+      high_sum[axis] = '0;
+      for (int digit_index = 0; digit_index < 4; digit_index++) begin
+        low_sum[axis] = low_sum[axis]
+                      + (seed_multiple(seed[2*digit_index +: 2], numerator_seed[axis], triple_seed[axis]) << (2 * digit_index));
+        high_sum[axis] = high_sum[axis]
+                       + (seed_multiple(seed[2*digit_index+8 +: 2], numerator_seed[axis], triple_seed[axis]) << (2 * digit_index));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    seed_low <= seed_low_sum;
-    seed_high <= seed_high_sum;
+    seeded_low <= low_sum;
+    seeded_high <= high_sum;
   end
 
   // add the seed halves
@@ -138,7 +159,7 @@ module bevp_proj
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
-      seeded[axis] <= 51'($signed(seed_low[axis])) + (51'($signed(seed_high[axis])) << 8);
+      seeded[axis] <= 51'($signed(seeded_low[axis])) + (51'($signed(seeded_high[axis])) << 8);
     end
   end
 
@@ -148,23 +169,27 @@ module bevp_proj
   logic [3:0]            positive_hold;
 
   always_ff @(posedge clk) begin
-    numerator_hold <= {numerator_hold[1:0], numerator_wait[1]};
+    numerator_hold <= {numerator_hold[1:0], numerator_seed};
     seeded_hold <= seeded;
     positive_hold <= {positive_hold[2:0], positive_wait[1]};
   end
 
-  // add the corrected products
+  // add the correction's Booth rows
   logic [1:0][51:0] product_sum;
+  logic [1:0][51:0] booth_row;
   logic [1:0][51:0] product;
   logic [5:0]       product_position;
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
       product_sum[axis] = 52'($signed(seeded_hold[axis]));
-      for (int bit_index = 0; bit_index < 9; bit_index++) begin
-        product_sum[axis] = product_sum[axis] + (correction[bit_index] ? 52'($signed(numerator_hold[2][axis])) << bit_index : 52'd0);
+      for (int digit_index = 0; digit_index < 5; digit_index++) begin
+        booth_row[axis] = ({52{digit_one[digit_index]}} & 52'($signed(numerator_hold[2][axis])))
+                        | ({52{digit_two[digit_index]}} & (52'($signed(numerator_hold[2][axis])) << 1));
+        product_sum[axis] = product_sum[axis]
+                          + (((digit_negative[digit_index] ? ~booth_row[axis] : booth_row[axis]) << (2 * digit_index))
+                          + (52'(digit_negative[digit_index]) << (2 * digit_index)));
       end
-      product_sum[axis] = product_sum[axis] - (correction[9] ? 52'($signed(numerator_hold[2][axis])) << 9 : 52'd0);
     end
   end
 
