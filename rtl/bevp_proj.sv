@@ -30,6 +30,16 @@ module bevp_proj
          | ({43{digit == 2'd3}} & 43'($signed(triple)));
   endfunction
 
+  // Form the row of one radix-4 Booth digit, shifted into place. A negative
+  // digit inverts the row, and its added one goes into the two empty low
+  // bits of the next digit's row as carry_in.
+  function automatic logic [51:0] booth_row(logic one, logic two, logic negative, logic carry_in,
+                                            logic [51:0] value, int shift);
+    logic [51:0] row;
+    row = ({52{one}} & value) | ({52{two}} & (value << 1));
+    return ((negative ? ~row : row) << shift) | ((52'(carry_in) << shift) >> 2);
+  endfunction
+
   // carry valid and side fields
   logic [PROJ_LATENCY-2:0]                 valid_pipe;
   logic [PROJ_LATENCY-2:0][SIDE_WIDTH-1:0] side_pipe;
@@ -49,37 +59,58 @@ module bevp_proj
     out_side <= side_pipe[PROJ_LATENCY-2];
   end
 
-  // Multiply by each 5-bit half of X and Y. Rows 0, 1 and 2 are u, v and d.
-  logic [2:0][28:0] x_low;
-  logic [2:0][28:0] x_high;
-  logic [2:0][28:0] y_low;
-  logic [2:0][28:0] y_high;
+  // Recode X and Y into radix-4 Booth digits, shared by the three rows. The
+  // top digit covers bit 9 alone, since both coordinates are unsigned.
+  logic [11:0] x_bits;
+  logic [11:0] y_bits;
+  logic [5:0]  x_one;
+  logic [5:0]  x_two;
+  logic [5:0]  x_negative;
+  logic [5:0]  y_one;
+  logic [5:0]  y_two;
+  logic [5:0]  y_negative;
+
+  assign x_bits = {1'b0, in_cell_x, 1'b0};
+  assign y_bits = {1'b0, in_cell_y, 1'b0};
+
+  // the top digit is never negative, so every added one has a slot
+
+  always_comb begin
+    for (int digit_index = 0; digit_index < 6; digit_index++) begin
+      x_one[digit_index] = x_bits[2*digit_index+1] ^ x_bits[2*digit_index];
+      x_two[digit_index] = (x_bits[2*digit_index +: 3] == 3'b011) | (x_bits[2*digit_index +: 3] == 3'b100);
+      x_negative[digit_index] = x_bits[2*digit_index+2] & ~(&x_bits[2*digit_index +: 2]);
+      y_one[digit_index] = y_bits[2*digit_index+1] ^ y_bits[2*digit_index];
+      y_two[digit_index] = (y_bits[2*digit_index +: 3] == 3'b011) | (y_bits[2*digit_index +: 3] == 3'b100);
+      y_negative[digit_index] = y_bits[2*digit_index+2] & ~(&y_bits[2*digit_index +: 2]);
+    end
+  end
+
+  // multiply by X and Y; rows 0, 1 and 2 are u, v and d
+  logic [2:0][34:0] x_sum;
+  logic [2:0][34:0] y_sum;
+  logic [2:0][34:0] x_product;
+  logic [2:0][34:0] y_product;
   logic [2:0][23:0] offset;
-  logic [2:0][28:0] x_low_sum;
-  logic [2:0][28:0] x_high_sum;
-  logic [2:0][28:0] y_low_sum;
-  logic [2:0][28:0] y_high_sum;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
-      x_low_sum[row] = '0;
-      x_high_sum[row] = '0;
-      y_low_sum[row] = '0;
-      y_high_sum[row] = '0;
-      for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        x_low_sum[row] = x_low_sum[row] + (in_cell_x[bit_index] ? 29'($signed(in_coefficients[72*row +: 24])) << bit_index : 29'd0);
-        x_high_sum[row] = x_high_sum[row] + (in_cell_x[5 + bit_index] ? 29'($signed(in_coefficients[72*row +: 24])) << bit_index : 29'd0);
-        y_low_sum[row] = y_low_sum[row] + (in_cell_y[bit_index] ? 29'($signed(in_coefficients[72*row+24 +: 24])) << bit_index : 29'd0);
-        y_high_sum[row] = y_high_sum[row] + (in_cell_y[5 + bit_index] ? 29'($signed(in_coefficients[72*row+24 +: 24])) << bit_index : 29'd0);
+      x_sum[row] = 35'(booth_row(x_one[0], x_two[0], x_negative[0], 1'b0, 52'($signed(in_coefficients[72*row +: 24])), 0));
+      y_sum[row] = 35'(booth_row(y_one[0], y_two[0], y_negative[0], 1'b0, 52'($signed(in_coefficients[72*row+24 +: 24])), 0));
+      for (int digit_index = 1; digit_index < 6; digit_index++) begin
+        x_sum[row] = x_sum[row] + 35'(booth_row(x_one[digit_index], x_two[digit_index], x_negative[digit_index],
+                                                x_negative[digit_index-1], 52'($signed(in_coefficients[72*row +: 24])),
+                                                2 * digit_index));
+        y_sum[row] = y_sum[row] + 35'(booth_row(y_one[digit_index], y_two[digit_index], y_negative[digit_index],
+                                                y_negative[digit_index-1], 52'($signed(in_coefficients[72*row+24 +: 24])),
+                                                2 * digit_index));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    x_low <= x_low_sum;
-    x_high <= x_high_sum;
-    y_low <= y_low_sum;
-    y_high <= y_high_sum;
+    x_product <= x_sum;
+    y_product <= y_sum;
     for (int row = 0; row < 3; row++) begin
       offset[row] <= in_coefficients[72*row+48 +: 24];
     end
@@ -90,9 +121,7 @@ module bevp_proj
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 3; row++) begin
-      row_sum[row] <= 35'($signed(x_low[row])) + (35'($signed(x_high[row])) << 5)
-                    + 35'($signed(y_low[row])) + (35'($signed(y_high[row])) << 5)
-                    + 35'($signed(offset[row]));
+      row_sum[row] <= x_product[row] + y_product[row] + 35'($signed(offset[row]));
     end
   end
 
@@ -176,19 +205,17 @@ module bevp_proj
 
   // add the correction's Booth rows
   logic [1:0][51:0] product_sum;
-  logic [1:0][51:0] booth_row;
   logic [1:0][51:0] product;
   logic [5:0]       product_position;
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      product_sum[axis] = 52'($signed(seeded_hold[axis]));
-      for (int digit_index = 0; digit_index < 5; digit_index++) begin
-        booth_row[axis] = ({52{digit_one[digit_index]}} & 52'($signed(numerator_hold[2][axis])))
-                        | ({52{digit_two[digit_index]}} & (52'($signed(numerator_hold[2][axis])) << 1));
-        product_sum[axis] = product_sum[axis]
-                          + (((digit_negative[digit_index] ? ~booth_row[axis] : booth_row[axis]) << (2 * digit_index))
-                          + (52'(digit_negative[digit_index]) << (2 * digit_index)));
+      product_sum[axis] = 52'($signed(seeded_hold[axis])) + (52'(digit_negative[4]) << 8)
+                        + booth_row(digit_one[0], digit_two[0], digit_negative[0], 1'b0, 52'($signed(numerator_hold[2][axis])), 0);
+      for (int digit_index = 1; digit_index < 5; digit_index++) begin
+        product_sum[axis] = product_sum[axis] + booth_row(digit_one[digit_index], digit_two[digit_index], digit_negative[digit_index],
+                                                          digit_negative[digit_index-1], 52'($signed(numerator_hold[2][axis])),
+                                                          2 * digit_index);
       end
     end
   end
