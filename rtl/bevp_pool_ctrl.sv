@@ -110,6 +110,14 @@ module bevp_pool_ctrl
     end
   end
 
+  // The mean word takes the cycle after the maximum word, so a cell's lane
+  // results must never follow the previous cell's directly.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(lanes_valid && mean_pending));
+    end
+  end
+
   always_ff @(posedge write_clock) begin
     if (mean_pending) begin
       write_data <= lane_mean;

@@ -44,6 +44,14 @@ module bevp_pool_lane
     end
   end
 
+  // A cell has at least four samples, so its two passes never meet the next
+  // cell's first pass in the shared array below.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(cell_done && product_valid));
+    end
+  end
+
   // gate stage clocks
   logic loop_clock;
   logic product_clock;
