@@ -11,6 +11,7 @@ read_libraries SS
 read_verilog $build_dir/1_synth.v
 link_design bevp
 read_constraints $flow_sdc
+check_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -106,22 +107,30 @@ set channel_width 16.2
 set bank_pair_gap 8.64
 set output_column_gap 8.64
 lassign [size_um [lindex $outputs 0]] ram_width ram_height
+lassign [size_um $homography] hom_width hom_height
+
+# place_macro puts the M4 pins on tracks, which moves a macro to the nearest
+# multiple of 0.048 um in y. Round inwards first, so that flush macros stay
+# inside the core.
+set north_bank [expr {floor(($core_top - $ram_height) / 0.048) * 0.048}]
+set north_hom [expr {floor(($core_top - $hom_height) / 0.048) * 0.048}]
+set south [expr {ceil($core_bottom / 0.048) * 0.048}]
+
 set placements {}
 set x [expr {$core_right - $ram_width}]
-lappend placements [lindex $outputs 1] $x $core_bottom R0
+lappend placements [lindex $outputs 1] $x $south R0
 set x [expr {$x - $channel_width - $ram_width}]
-lappend placements [lindex $outputs 0] $x $core_bottom MY
+lappend placements [lindex $outputs 0] $x $south MY
 set x [expr {$x - $output_column_gap}]
 foreach {first second} [lreverse $banks] {
     set x [expr {$x - $ram_width}]
-    lappend placements $first $x [expr {$core_top - $ram_height}] R0
+    lappend placements $first $x $north_bank R0
     set x [expr {$x - $channel_width - $ram_width}]
-    lappend placements $second $x [expr {$core_top - $ram_height}] MY
+    lappend placements $second $x $north_bank MY
     set x [expr {$x - $bank_pair_gap}]
 }
 set bank_west [expr {$x + $bank_pair_gap}]
-lassign [size_um $homography] hom_width hom_height
-lappend placements $homography $core_left [expr {$core_top - $hom_height}] MY
+lappend placements $homography $core_left $north_hom MY
 set projection_column [expr {$bank_west - $core_left - $hom_width}]
 puts [format "Floorplan: projection column %.1f um between the homography SRAM and the banks" $projection_column]
 if {$projection_column < 10} {
@@ -135,17 +144,16 @@ foreach {inst x y orientation} $placements {
 #
 # The halo keeps cells off the macro edges and leaves the pin edge free for
 # the M4 escapes.
-set halo 2.16
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Keep the placer out of the channels between facing macros, which carry
 # the SRAM pins' wires
-foreach {west east} [concat $banks [lreverse $outputs]] {
+foreach {west east} [concat $banks $outputs] {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
-    set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + round($halo * $dbu)}] [$west_box yMin] \
-        [expr {[$east_box xMin] - round($halo * $dbu)}] [$west_box yMax]]
+    set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + round($macro_halo * $dbu)}] [$west_box yMin] \
+        [expr {[$east_box xMin] - round($macro_halo * $dbu)}] [$west_box yMax]]
     $blockage setSoft
 }
 
@@ -193,7 +201,6 @@ proc place_pin_row {names side from to} {
         incr index
     }
 }
-set bank_box [[lindex $banks 0] getBBox]
 set bank_east [expr {double([[[lindex $banks end] getBBox] xMax]) / $dbu}]
 set output_box [[lindex $outputs 0] getBBox]
 place_pin_row [ports_matching {cfg_clk cfg_rst_n s_axil_* cfg_irq}] north $core_left $bank_west
@@ -201,4 +208,4 @@ place_pin_row [ports_matching {clk rst_n m_axi_*}] north $bank_west $bank_east
 place_pin_row [ports_matching m_axis_*] east $core_bottom [expr {double([$output_box yMax]) / $dbu}]
 place_pin_row [ports_matching scan_*] south $core_left [expr {double([$output_box xMin]) / $dbu}]
 
-write_db $build_dir/2_floorplan.odb
+write_stage 2_floorplan

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count $thread_count
+set stage_start [clock seconds]
 source $platform_dir/liberty_suppressions.tcl
 
 proc read_libraries {corner} {
@@ -24,4 +25,43 @@ proc read_constraints {sdc} {
     if {[llength $warnings]} {
         error "$sdc: [llength $warnings] warnings while reading, such as [lindex $warnings 0]"
     }
+}
+
+# Stop on an unconstrained endpoint, an unclocked register, a register with
+# two clocks, a combinational loop or a generated clock off its master.
+# Inputs without an input delay are left to sign-off, because the resets
+# have only their bound, and so are scan inputs until the chains are
+# stitched.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set text [utl::teeStringEnd]
+    set kind ""
+    set problems {}
+    set waiting 0
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        } elseif {[regexp {^Warning: There (?:are|is) \d+ (.+)\.$} $line -> kind]} {
+            continue
+        } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> item]} {
+            if {[string match "unconstrained endpoint*" $kind] && [string match */SI $item]} {
+                incr waiting
+            } else {
+                lappend problems "$kind: $item"
+            }
+        } else {
+            error "check_setup printed a line that was not understood: $line"
+        }
+    }
+    puts "Constraints: $waiting scan inputs wait for the chains"
+    if {[llength $problems]} {
+        error "the constraints leave [llength $problems] problems, such as [lindex $problems 0]"
+    }
+}
+
+proc write_stage {name} {
+    global build_dir stage_start
+    write_db $build_dir/$name.odb
+    puts "Stage $name: [expr {[clock seconds] - $stage_start}] s"
 }

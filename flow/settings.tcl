@@ -1,13 +1,18 @@
 # Flow settings
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set thread_count 8
 set flow_sdc constraints/bevp_func.sdc
 
 # Floorplan targets
 set target_utilization 0.52
 set aspect_ratio 1.5
+set macro_halo 2.16
+
+# Routing layers. M8 and M9 carry only the grid, with the supply pins on M9.
+set signal_layers M2-M7
+set supply_pin_layer M9
 
 # Kit views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

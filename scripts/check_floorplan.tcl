@@ -1,0 +1,396 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_place.odb"}]
+puts "Checking $database"
+read_db $database
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name problems} {
+    global failures
+    if {[llength $problems]} {
+        puts "FAIL $name: [llength $problems] problems"
+        foreach problem [lrange $problems 0 9] {
+            puts "    $problem"
+        }
+        incr failures
+    } else {
+        puts "PASS $name"
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc overlap {box xmin ymin xmax ymax} {
+    return [expr {[$box xMin] < $xmax && [$box xMax] > $xmin && [$box yMin] < $ymax && [$box yMax] > $ymin}]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}]] { $block findInst $name }]
+
+# Flow settings
+#
+# The specification asks for a 3:2 outline at 52% starting utilization,
+# signals on M1 to M7 and supply pins on M9.
+set problems {}
+foreach {name value wanted} [list target_utilization $target_utilization 0.52 aspect_ratio $aspect_ratio 1.5 \
+        signal_layers $signal_layers M2-M7 supply_pin_layer $supply_pin_layer M9] {
+    if {$value ne $wanted} {
+        lappend problems "$name is $value, not $wanted"
+    }
+}
+verdict settings $problems
+
+# Outline and starting utilization
+#
+# The floorplan stage records the cell area that it sized the core for, with
+# every flop at the size of its scan twin.
+set problems {}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+if {abs($ratio - 1.5) > 0.01} {
+    lappend problems [format "core is %.2f x %.2f um, a ratio of %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+}
+set property [odb::dbDoubleProperty_find $block start_cell_area_um2]
+if {$property eq "NULL"} {
+    lappend problems "the database does not record the starting cell area"
+} else {
+    set macro_area 0.0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+    set start [expr {100 * ([$property getValue] + $macro_area) / $core_area}]
+    puts [format "    starting utilization %.2f%%" $start]
+    if {$start > 52.0 || $start < 51.0} {
+        lappend problems [format "starting utilization %.2f%%, not 52%% rounded down to whole rows" $start]
+    }
+}
+verdict outline $problems
+
+# Macros inside the core, on the grid and apart
+set problems {}
+if {[llength $macros] != 7} {
+    lappend problems "[llength $macros] macros, not seven"
+}
+set grid [expr {round([$tech getManufacturingGrid])}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend problems "[$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend problems "[$inst getName] is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [string compare [$inst getName] [$other getName]] < 0} {
+            set other_box [$other getBBox]
+            if {[overlap $box [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
+                lappend problems "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+}
+verdict macros $problems
+
+# Macro orientation and position as planned
+#
+# Every macro has its pins on its west edge in R0. The homography SRAM sits
+# in the north-west corner turned east (MY), the tile banks are two mirrored
+# pairs flush with the north edge, and the output buffers a mirrored pair in
+# the south-east corner, each pair with a channel of at least 15 um between
+# its pin edges.
+set problems {}
+set planned {}
+set bank_count 0
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram7_64x256"} {
+        lappend planned $inst MY west north
+    } elseif {[string match *bank* $name]} {
+        lappend planned $inst [expr {[incr bank_count] % 2 ? "MY" : "R0"}] {} north
+    } elseif {[string match *out* $name]} {
+        lappend planned $inst [expr {[string match *out0* $name] ? "MY" : "R0"}] {} south
+    } else {
+        lappend problems "$name is neither a homography SRAM, a tile bank nor an output buffer"
+    }
+}
+set banks [lmap {inst orientation side edge} $planned { expr {[string match *bank* [$inst getName]] ? $inst : [continue]} }]
+set outputs [lmap {inst orientation side edge} $planned { expr {[string match *out* [$inst getName]] ? $inst : [continue]} }]
+set tolerance [expr {round(0.5 * $dbu)}]
+foreach {inst orientation side edge} $planned {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+        lappend problems "[$inst getName] is [$inst getOrient], not $orientation"
+    }
+    if {$side eq "west" && [$box xMin] - [$core xMin] > $tolerance} {
+        lappend problems "[$inst getName] is not at the west edge"
+    }
+    if {$edge eq "north" && [$core yMax] - [$box yMax] > $tolerance} {
+        lappend problems "[$inst getName] is not flush with the north edge"
+    }
+    if {$edge eq "south" && [$box yMin] - [$core yMin] > $tolerance} {
+        lappend problems "[$inst getName] is not flush with the south edge"
+    }
+}
+if {[llength $outputs] == 2 && [$core xMax] - [[[lindex $outputs 1] getBBox] xMax] > $tolerance} {
+    lappend problems "[[lindex $outputs 1] getName] is not at the east edge"
+}
+foreach {west east} [concat $banks $outputs] {
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$channel < 15} {
+        lappend problems [format "%s and %s face a channel of %.2f um" [$west getName] [$east getName] $channel]
+    }
+}
+verdict macro_plan $problems
+
+# Keep-outs: no cell inside a macro's halo, and a soft blockage in every
+# channel
+set problems {}
+set halo [expr {round($macro_halo * $dbu) - 1}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[overlap $box [expr {[$keep xMin] - $halo}] [expr {[$keep yMin] - $halo}] \
+                [expr {[$keep xMax] + $halo}] [expr {[$keep yMax] + $halo}]]} {
+            lappend problems "[$inst getName] lies within the halo of [$macro getName]"
+        }
+    }
+}
+foreach {west east} [concat $banks $outputs] {
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [$box xMin] >= [[$west getBBox] xMax] && [$box xMax] <= [[$east getBBox] xMin]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend problems "no soft blockage between [$west getName] and [$east getName]"
+    }
+}
+verdict keep_outs $problems
+
+# Pin sides per interface
+#
+# AXI4-Lite, its interrupt and clock at the north west of the banks, the
+# core clock, reset and AXI4 read above the banks, AXI4-Stream on the east
+# edge beside the output buffers, and scan on the south edge.
+set problems {}
+set bank_west [[[lindex $banks 0] getBBox] xMin]
+set bank_east [[[lindex $banks end] getBBox] xMax]
+set output_top [[[lindex $outputs 0] getBBox] yMax]
+set sides [list \
+    {s_axil_* cfg_*} north [$die xMin] $bank_west \
+    {clk rst_n m_axi_*} north $bank_west $bank_east \
+    {m_axis_*} east [$die yMin] $output_top \
+    {scan_*} south [$die xMin] [$die xMax]]
+set placed 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set rule ""
+    foreach {patterns side from to} $sides {
+        foreach pattern $patterns {
+            if {$rule eq "" && [string match $pattern $name]} {
+                set rule [list $side $from $to]
+            }
+        }
+    }
+    if {$rule eq ""} {
+        lappend problems "$name belongs to no interface"
+        continue
+    }
+    lassign $rule side from to
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        lappend problems "$name has [llength $pins] pins"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    switch $side {
+        north { set at [expr {[$box yMax] == [$die yMax]}]; set along [$box xCenter] }
+        south { set at [expr {[$box yMin] == [$die yMin]}]; set along [$box xCenter] }
+        east { set at [expr {[$box xMax] == [$die xMax]}]; set along [$box yCenter] }
+    }
+    if {!$at || $along < $from || $along > $to} {
+        lappend problems [format "%s at (%.2f, %.2f) is not on its stretch of the %s edge" $name \
+            [um [$box xCenter]] [um [$box yCenter]] $side]
+    }
+    incr placed
+}
+puts "    $placed signal pins"
+verdict pin_sides $problems
+
+# Routing layers: signal pins and wires on M7 or below, M8 and M9 for the
+# supply alone, and the supply pins on M9
+set problems {}
+set top_signal [[$tech findLayer M7] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {!$supply && [$layer getRoutingLevel] > $top_signal} {
+                lappend problems "pin [$bterm getName] is on [$layer getName]"
+            }
+            if {$supply && [$layer getName] ne "M9"} {
+                lappend problems "supply pin [$bterm getName] is on [$layer getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        lappend problems "net [$net getName] is routed, and routed wires are not read here yet"
+    }
+    if {[llength [$net getSWires]]} {
+        lappend problems "signal net [$net getName] has special wires"
+    }
+}
+verdict routing_layers $problems
+
+# M7 reservation
+#
+# Every third M7 track, at 0.016 um plus multiples of 0.192 um from the die
+# origin, stays free of block metal for the chip's buses. No routing track
+# may lie on one, and no M7 shape may come within the layer's spacing of one.
+set problems {}
+set m7 [$tech findLayer M7]
+set period [expr {round(0.192 * $dbu)}]
+set first [expr {round(0.016 * $dbu)}]
+set reach [expr {round(0.048 * $dbu)}]
+set grid [$block findTrackGrid $m7]
+if {$grid eq "NULL"} {
+    lappend problems "M7 has no tracks"
+} else {
+    foreach x [$grid getGridX] {
+        if {($x - $first) % $period == 0} {
+            lappend problems "an M7 track stands on the reserved track at [um $x] um"
+            break
+        }
+    }
+}
+proc reserved_track {xmin xmax} {
+    global period first reach
+    set track [expr {$first + (($xmin - $reach - $first) / $period + 1) * $period}]
+    return [expr {$track < $xmax + $reach ? $track : ""}]
+}
+set shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                set via_boxes [expr {$via eq "NULL" ? [[$box getBlockVia] getBoxes] : [$via getBoxes]}]
+                lassign [$box getViaXY] x y
+                foreach via_box $via_boxes {
+                    if {[$via_box getTechLayer] eq $m7} {
+                        incr shapes
+                        set track [reserved_track [expr {$x + [$via_box xMin]}] [expr {$x + [$via_box xMax]}]]
+                        if {$track ne ""} {
+                            lappend problems "a via of [$net getName] at [um $x] um covers the reserved track at [um $track] um"
+                        }
+                    }
+                }
+            } elseif {[$box getTechLayer] eq $m7} {
+                incr shapes
+                set track [reserved_track [$box xMin] [$box xMax]]
+                if {$track ne ""} {
+                    lappend problems "a wire of [$net getName] at [um [$box xMin]] um covers the reserved track at [um $track] um"
+                }
+            }
+        }
+    }
+    if {[$net getWire] ne "NULL"} {
+        lappend problems "net [$net getName] is routed, and routed wires are not read here yet"
+    }
+}
+puts "    $shapes M7 shapes"
+verdict m7_reservation $problems
+
+# Vt mix: SLVT on at most 35% of the standard cells
+set problems {}
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+puts [format "    %d of %d cells in SLVT, %.1f%%" $slvt $cells $share]
+if {$share > 35} {
+    lappend problems [format "SLVT share %.1f%%" $share]
+}
+verdict slvt_share $problems
+
+# Scan: every flop a scan flop with its enable on scan_en, except the flops
+# of the reset synchronizers, which hold the only asynchronous clears
+set problems {}
+set synchronizers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm RESETN] ne "NULL"} {
+        lappend synchronizers [string range [$inst getName] 0 [string last . [$inst getName]]]
+    }
+}
+if {![llength $synchronizers]} {
+    lappend problems "no reset synchronizer found"
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set inside 0
+    foreach prefix [lsort -unique $synchronizers] {
+        if {[string first $prefix $name] == 0} { set inside 1 }
+    }
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+        if {$inside} {
+            lappend problems "$name of a reset synchronizer is a scan flop"
+        }
+        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+            lappend problems "the scan enable of $name is not scan_en"
+        }
+    } elseif {[regexp {^DFF} $master] && !$inside} {
+        lappend problems "$name is a plain flop ($master)"
+    }
+}
+puts "    $scan_flops scan flops"
+verdict scan_flops $problems
+
+if {$failures} {
+    puts "Floorplan check: $failures checks failed"
+    exit 1
+}
+puts "Floorplan check: all passed"
