@@ -48,10 +48,10 @@ module bevp_tags #(
   // tag store
   logic [ENTRIES-1:0]      tag_valid;
   logic [ENTRIES-1:0]      tag_reserved;
-  logic [ENTRIES-1:0][2:0] tag_camera;
+  logic [2:0]              tag_camera [ENTRIES];
   logic [ENTRIES-1:0]      tag_pass;
-  logic [ENTRIES-1:0][5:0] tag_x;
-  logic [ENTRIES-1:0][5:0] tag_y;
+  logic [5:0]              tag_x [ENTRIES];
+  logic [5:0]              tag_y [ENTRIES];
   logic [3:0]              pointer;
 
   // Tiles of the footprint: x0 and x0 + 1 differ in tile only when x0 is the
@@ -86,22 +86,25 @@ module bevp_tags #(
   logic [3:0]              hit;
   logic [3:0][3:0]         hit_entry;
 
-  always_comb begin
+  function automatic logic [3:0] entry_number(input logic [ENTRIES-1:0] one_hot);
+    entry_number = 4'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      match_source[entry] = tag_valid[entry] & (tag_camera[entry] == lookup_camera) & (tag_pass[entry] == lookup_pass);
-      for (int side = 0; side < 2; side++) begin
-        match_x[side][entry] = tag_x[entry] == lookup_x[side];
-        match_y[side][entry] = tag_y[entry] == lookup_y[side];
-      end
+      entry_number = entry_number | ({4{one_hot[entry]}} & 4'(entry));
     end
-    for (int port = 0; port < 4; port++) begin
-      match[port] = match_source & match_x[port % 2] & match_y[port / 2];
-      hit[port] = |match[port];
-      hit_entry[port] = 4'd0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        hit_entry[port] = hit_entry[port] | ({4{match[port][entry]}} & 4'(entry));
-      end
-    end
+  endfunction
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_compare
+    assign match_source[entry] = tag_valid[entry] & (tag_camera[entry] == lookup_camera) & (tag_pass[entry] == lookup_pass);
+    assign match_x[0][entry] = tag_x[entry] == lookup_x[0];
+    assign match_x[1][entry] = tag_x[entry] == lookup_x[1];
+    assign match_y[0][entry] = tag_y[entry] == lookup_y[0];
+    assign match_y[1][entry] = tag_y[entry] == lookup_y[1];
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    assign match[port] = match_source & match_x[port % 2] & match_y[port / 2];
+    assign hit[port] = |match[port];
+    assign hit_entry[port] = entry_number(match[port]);
   end
 
   // stage 6 sample
@@ -166,15 +169,13 @@ module bevp_tags #(
   assign free = ~tag_valid & ~tag_reserved;
   assign pointer_choice = free == '0;
 
-  always_comb begin
-    kept = tag_reserved;
-    for (int port = 0; port < 4; port++) begin
-      if (need[port] & hit_registered[port]) begin
-        kept[out_entries[port]] = 1'b1;
-      end
-    end
+  logic [3:0][ENTRIES-1:0] footprint;
+
+  for (genvar port = 0; port < 4; port++) begin : g_footprint
+    assign footprint[port] = (need[port] & hit_registered[port]) ? ENTRIES'(1) << out_entries[port] : '0;
   end
 
+  assign kept = tag_reserved | footprint[0] | footprint[1] | footprint[2] | footprint[3];
   assign candidate = ~kept;
   assign rotated = {candidate, candidate} >> pointer;
 
