@@ -7,6 +7,8 @@ SIGNOFF_CONFIG := signoff/bevp.toml
 all: test
 
 -include flow/flow.mk
+-include flow/scan.mk
+-include flow/back.mk
 
 # Function checks of the sign-off command
 bench:

@@ -4,8 +4,8 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/10_final.odb"
+gds = "build/flow/10_final.gds"
 
 [[mode]]
 name = "func"
