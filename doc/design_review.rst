@@ -46,7 +46,7 @@ finding.
        ``cfg_rst_n`` alone does the reverse for commits.
      - The core's copy of each toggle is loaded from the toggle while either
        reset is asserted.
-     - ``resets``: each reset alone after an odd and an even number of
+     - ``resets_alone``: each reset alone after an odd and an even number of
        commands, with no job or commit following.
    * - 4
      - A running job depends on live registers, and the cache is never
@@ -57,7 +57,7 @@ finding.
        address hits tiles of the old frame.
      - A start copies the job settings into the core and clears every tag.
        A start with no tiles and a descriptor with no camera are refused.
-     - ``resets`` (``cfg_rst_n`` in mid-job, the job completes) and
+     - ``resets_alone`` (``cfg_rst_n`` in mid-job, the job completes) and
        ``frames`` (two jobs at one base address).
    * - 5
      - An AXI read error stalls the front forever
@@ -138,7 +138,7 @@ finding.
        asynchronous clear, and the domain's reset and the indication read by
        the other domain come from the second of them. Minimum reset lengths
        allow for the two extra edges.
-     - ``resets`` and ``both_resets``, and the ``crossings`` check of the
+     - ``resets_alone`` and ``resets_together``, and the ``crossings`` check of the
        sign-off run.
    * - 14
      - Hold between ``clk`` and ``cfg_clk`` has no allowance for skew
