@@ -19,23 +19,27 @@ module bevp_interp_lane
 
   logic edge_valid;
   logic horizontal_valid;
+  logic partial_valid;
 
   // track valid samples
   always_ff @(posedge clk) begin
     if (reset) begin
       edge_valid <= 1'b0;
       horizontal_valid <= 1'b0;
+      partial_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       edge_valid <= in_valid;
       horizontal_valid <= edge_valid;
-      out_valid <= horizontal_valid;
+      partial_valid <= horizontal_valid;
+      out_valid <= partial_valid;
     end
   end
 
   // gate stage clocks
   logic edge_clock;
   logic horizontal_clock;
+  logic partial_clock;
   logic vertical_clock;
 
   bevp_clock_gate u_edge_gate (
@@ -52,9 +56,16 @@ module bevp_interp_lane
     .gated_clock(horizontal_clock)
   );
 
-  bevp_clock_gate u_vertical_gate (
+  bevp_clock_gate u_partial_gate (
     .clk(clk),
     .enable(horizontal_valid),
+    .test_enable(scan_en),
+    .gated_clock(partial_clock)
+  );
+
+  bevp_clock_gate u_vertical_gate (
+    .clk(clk),
+    .enable(partial_valid),
     .test_enable(scan_en),
     .gated_clock(vertical_clock)
   );
@@ -102,16 +113,33 @@ module bevp_interp_lane
     horizontal_fy <= edge_fy;
   end
 
-  // blend along y, with half an output step added for rounding
+  // Blend along y in two halves, one per fy bit group, with half an output
+  // step added for rounding. The final add gets a stage of its own because
+  // one carry-save tree with its carry-propagate adder missed the period.
+  logic signed [19:0] low_half;
+  logic signed [19:0] high_half;
+  logic signed [19:0] low_partial;
+  logic signed [19:0] high_partial;
+
+  always_comb begin
+    low_half = (20'(top_row) <<< 6) + 20'sd128;
+    high_half = 20'sd0;
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      low_half = low_half + (horizontal_fy[bit_index] ? 20'(row_step) <<< bit_index : 20'sd0);
+      high_half = high_half + (horizontal_fy[bit_index + 3] ? 20'(row_step) <<< (bit_index + 3) : 20'sd0);
+    end
+  end
+
+  always_ff @(posedge partial_clock) begin
+    low_partial <= low_half;
+    high_partial <= high_half;
+  end
+
+  // add the halves
   logic signed [19:0] blend;
   logic               tie;
 
-  always_comb begin
-    blend = (20'(top_row) <<< 6) + 20'sd128;
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      blend = blend + (horizontal_fy[bit_index] ? 20'(row_step) <<< bit_index : 20'sd0);
-    end
-  end
+  assign blend = low_partial + high_partial;
 
   // Clear the result's low bit on an exact half, which gives round half to
   // even after the added half has carried into an odd quotient.

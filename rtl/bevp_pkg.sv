@@ -6,7 +6,7 @@ package bevp_pkg;
 
   // unit latencies in clk cycles, input register to output register
   localparam int PROJ_LATENCY = 9;
-  localparam int INTERP_LATENCY = 3;
+  localparam int INTERP_LATENCY = 4;
   localparam int FINAL_LATENCY = 3;
 
   // formats
