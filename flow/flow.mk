@@ -12,6 +12,8 @@ flow_rtl = $(shell tclsh flow/inputs.tcl rtl $(DESIGN_JSON))
 flow_kit = $(shell tclsh flow/inputs.tcl kit)
 flow_sessions := func.SS func.FF shift.SS shift.FF
 
+.PRECIOUS: $(FLOW_DIR)/5_place.%.sha
+
 .PHONY: synth floorplan pdn scan_replace place report check_floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v

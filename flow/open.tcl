@@ -60,8 +60,36 @@ proc check_constraints {} {
     }
 }
 
+proc report_step {name} {
+    global stage_start
+    puts "Step $name done at [expr {[clock seconds] - $stage_start}] s"
+}
+
 proc write_stage {name} {
     global build_dir stage_start
     write_db $build_dir/$name.odb
     puts "Stage $name: [expr {[clock seconds] - $stage_start}] s"
+}
+
+# Stop on a supply pin off its net or a grid shape that reaches no pin
+proc check_supplies {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "[llength $loose] supply pins are off their nets, such as [lindex $loose 0]"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
 }

@@ -42,9 +42,6 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# Check that every supply pin reaches the grid
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
+check_supplies
 
 write_stage 3_pdn

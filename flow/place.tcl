@@ -13,16 +13,22 @@ set_dont_use $dont_use_cells
 
 # Place timing-driven
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+report_step global_placement
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout, then setup, where a cell may also
+# move to a faster Vt
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+report_step repair_design
+repair_timing -setup
+report_step repair_timing
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supplies
 
 report_worst_slack -max
 report_tns

@@ -13,17 +13,19 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
-set report $build_dir/reports/$stage.$mode.$corner.txt
-utl::teeFileBegin $report
-puts "Report of $stage in mode $mode at corner $corner, wires estimated from placement"
-
 # Check the constraints
 #
 # In shift the ICGs see scan_en high, and OpenSTA passes no clock edge
 # through them, so the gated registers read as unclocked there.
 if {$mode eq "func"} {
     check_constraints
-} else {
+}
+
+file mkdir $build_dir/reports
+set report $build_dir/reports/$stage.$mode.$corner.txt
+utl::teeFileBegin $report
+puts "Report of $stage in mode $mode at corner $corner, wires estimated from placement"
+if {$mode ne "func"} {
     check_setup -verbose -unconstrained_endpoints -no_clock
 }
 
@@ -34,6 +36,14 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
+# Report the pooling loop, which must close in one cycle
+set loop [get_cells -quiet *.u_pool.running_*]
+if {[llength $loop]} {
+    report_checks -path_delay max -from $loop -to $loop -fields {slew cap fanout} -digits 1
+} else {
+    puts "No pooling loop registers (*.u_pool.running_*) were found"
+}
+
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay min -digits 1
 
