@@ -43,7 +43,11 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_$synth_vt"
 puts $channel "set_load 3.898"
 close $channel
-abc -D 943 -constr $constraints {*}$liberty_args {*}$dont_use_args
+
+# ABC's map with its own buffering and sizing left the netlist 290 ps
+# faster at SS than the default &nf script, for a fifth more cells.
+abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
+    -D 943 -constr $constraints {*}$liberty_args {*}$dont_use_args
 
 # Tie constants and clean up
 setundef -zero
