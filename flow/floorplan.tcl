@@ -160,7 +160,8 @@ foreach {west east} [concat $banks $outputs] {
 # Place the pins by interface and edge
 #
 # Pins are spread evenly along their span in the order of their names, on
-# M5 at the north and south edges and on M6 at the east edge.
+# M5 at the north and south edges and on M6 at the east edge. AXI4-Lite
+# stays west of the centre and AXI4 read east of it, above the banks.
 set die [$block getDieArea]
 proc ports_matching {patterns} {
     global block
@@ -203,8 +204,9 @@ proc place_pin_row {names side from to} {
 }
 set bank_east [expr {double([[[lindex $banks end] getBBox] xMax]) / $dbu}]
 set output_box [[lindex $outputs 0] getBBox]
-place_pin_row [ports_matching {cfg_clk cfg_rst_n s_axil_* cfg_irq}] north $core_left $bank_west
-place_pin_row [ports_matching {clk rst_n m_axi_*}] north $bank_west $bank_east
+set centre [expr {($core_left + $core_right) / 2}]
+place_pin_row [ports_matching {cfg_clk cfg_rst_n s_axil_* cfg_irq}] north $core_left [expr {min($bank_west, $centre)}]
+place_pin_row [ports_matching {clk rst_n m_axi_*}] north [expr {max($bank_west, $centre)}] $bank_east
 place_pin_row [ports_matching m_axis_*] east $core_bottom [expr {double([$output_box yMax]) / $dbu}]
 place_pin_row [ports_matching scan_*] south $core_left [expr {double([$output_box xMin]) / $dbu}]
 

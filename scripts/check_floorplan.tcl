@@ -191,16 +191,18 @@ verdict keep_outs $problems
 
 # Pin sides per interface
 #
-# AXI4-Lite, its interrupt and clock at the north west of the banks, the
-# core clock, reset and AXI4 read above the banks, AXI4-Stream on the east
+# AXI4-Lite with its interrupt, clock and reset on the north edge west of
+# the centre and of the banks, the core clock, reset and AXI4 read on the
+# north edge east of the centre above the banks, AXI4-Stream on the east
 # edge beside the output buffers, and scan on the south edge.
 set problems {}
 set bank_west [[[lindex $banks 0] getBBox] xMin]
 set bank_east [[[lindex $banks end] getBBox] xMax]
 set output_top [[[lindex $outputs 0] getBBox] yMax]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set sides [list \
-    {s_axil_* cfg_*} north [$die xMin] $bank_west \
-    {clk rst_n m_axi_*} north $bank_west $bank_east \
+    {s_axil_* cfg_*} north [$die xMin] [expr {min($bank_west, $centre)}] \
+    {clk rst_n m_axi_*} north [expr {max($bank_west, $centre)}] $bank_east \
     {m_axis_*} east [$die yMin] $output_top \
     {scan_*} south [$die xMin] [$die xMax]]
 set placed 0
