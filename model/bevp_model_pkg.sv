@@ -218,6 +218,33 @@ package bevp_model_pkg;
     return count == 0 ? 0 : sat8(rne(sum * count_recip(count), 20));
   endfunction
 
+  // Valid samples of one cell in the order of the sequencer: cameras of the
+  // mask in ascending order, then slices
+
+  typedef struct {
+    int camera;
+    sample_t sample;
+  } visit_t;
+
+  typedef visit_t visit_list_t [$];
+
+  function automatic visit_list_t cell_samples(table_t hom_table, job_t job, descriptor_t desc,
+                                               int cell_index);
+    visit_list_t visits;
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      if (!desc.camera_mask[camera])
+        continue;
+      for (int slice = 0; slice < job.slices; slice++) begin
+        sample_t sample;
+        sample = project(hom_table[camera * 8 + slice], 8 * desc.tile_x + cell_index % 8,
+                         8 * desc.tile_y + cell_index / 8, job.width_tiles, job.height_tiles);
+        if (sample.valid)
+          visits.push_back('{camera, sample});
+      end
+    end
+    return visits;
+  endfunction
+
   // Expected stream beats of one tile
 
   function automatic void expected_tile(input table_t hom_table, input job_t job,
@@ -225,15 +252,12 @@ package bevp_model_pkg;
                                         output tile_t beats);
     for (int pass = 0; pass < PASSES; pass++) begin
       for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-        int cell_x;
-        int cell_y;
+        visit_list_t visits;
         int count;
         longint max_value [LANES];
         longint sum [LANES];
         beat_t beat;
 
-        cell_x = 8 * desc.tile_x + cell_index % 8;
-        cell_y = 8 * desc.tile_y + cell_index / 8;
         count = 0;
         foreach (sum[k]) begin
           sum[k] = 0;
@@ -241,46 +265,39 @@ package bevp_model_pkg;
         end
 
         // Pool the samples of the cell
-        for (int camera = 0; camera < CAMERAS; camera++) begin
-          if (!desc.camera_mask[camera])
+        visits = cell_samples(hom_table, job, desc, cell_index);
+        foreach (visits[v]) begin
+          address_list_t tiles;
+          logic [127:0] corner [4];
+          longint unsigned base;
+          sample_t sample;
+          bit failed;
+
+          sample = visits[v].sample;
+          base = job.camera_base[visits[v].camera];
+          tiles = footprint_tiles(base, job.width_tiles, sample, pass);
+          failed = 0;
+          foreach (tiles[n])
+            if (memory.fetch_fails(tiles[n]))
+              failed = 1;
+          if (failed)
             continue;
-          for (int slice = 0; slice < job.slices; slice++) begin
-            sample_t sample;
-            address_list_t tiles;
-            logic [127:0] corner [4];
-            longint unsigned base;
-            bit failed;
 
-            sample = project(hom_table[camera * 8 + slice], cell_x, cell_y,
-                             job.width_tiles, job.height_tiles);
-            if (!sample.valid)
-              continue;
-
-            base = job.camera_base[camera];
-            tiles = footprint_tiles(base, job.width_tiles, sample, pass);
-            failed = 0;
-            foreach (tiles[n])
-              if (memory.fetch_fails(tiles[n]))
-                failed = 1;
-            if (failed)
-              continue;
-
-            for (longint n = 0; n < 4; n++)
-              corner[n] = pixel(memory, base, job.width_tiles, sample.x0 + n % 2,
-                                sample.y0 + n / 2, pass);
-            for (int k = 0; k < LANES; k++) begin
-              longint value;
-              value = interpolate(longint'($signed(corner[0][8 * k +: 8])),
-                                  longint'($signed(corner[1][8 * k +: 8])),
-                                  longint'($signed(corner[2][8 * k +: 8])),
-                                  longint'($signed(corner[3][8 * k +: 8])),
-                                  sample.fx, sample.fy);
-              if (count == 0 || value > max_value[k])
-                max_value[k] = value;
-              sum[k] = sum[k] + value;
-            end
-            count++;
+          for (longint n = 0; n < 4; n++)
+            corner[n] = pixel(memory, base, job.width_tiles, sample.x0 + n % 2,
+                              sample.y0 + n / 2, pass);
+          for (int k = 0; k < LANES; k++) begin
+            longint value;
+            value = interpolate(longint'($signed(corner[0][8 * k +: 8])),
+                                longint'($signed(corner[1][8 * k +: 8])),
+                                longint'($signed(corner[2][8 * k +: 8])),
+                                longint'($signed(corner[3][8 * k +: 8])),
+                                sample.fx, sample.fy);
+            if (count == 0 || value > max_value[k])
+              max_value[k] = value;
+            sum[k] = sum[k] + value;
           end
+          count++;
         end
 
         // Form the maximum and mean words
@@ -300,25 +317,20 @@ package bevp_model_pkg;
     address_list_t lookups;
     bit listed [longint unsigned];
     for (int pass = 0; pass < PASSES; pass++)
-      for (int cell_index = 0; cell_index < CELLS; cell_index++)
-        for (int camera = 0; camera < CAMERAS; camera++) begin
-          if (!desc.camera_mask[camera])
-            continue;
-          for (int slice = 0; slice < job.slices; slice++) begin
-            sample_t sample;
-            address_list_t tiles;
-            sample = project(hom_table[camera * 8 + slice], 8 * desc.tile_x + cell_index % 8,
-                             8 * desc.tile_y + cell_index / 8, job.width_tiles, job.height_tiles);
-            if (!sample.valid)
-              continue;
-            tiles = footprint_tiles(job.camera_base[camera], job.width_tiles, sample, pass);
-            foreach (tiles[n])
-              if (!listed.exists(tiles[n])) begin
-                listed[tiles[n]] = 1;
-                lookups.push_back(tiles[n]);
-              end
-          end
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        visit_list_t visits;
+        visits = cell_samples(hom_table, job, desc, cell_index);
+        foreach (visits[v]) begin
+          address_list_t tiles;
+          tiles = footprint_tiles(job.camera_base[visits[v].camera], job.width_tiles,
+                                  visits[v].sample, pass);
+          foreach (tiles[n])
+            if (!listed.exists(tiles[n])) begin
+              listed[tiles[n]] = 1;
+              lookups.push_back(tiles[n]);
+            end
         end
+      end
     return lookups;
   endfunction
 
