@@ -32,11 +32,15 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "bevp_tb",
-    "files": ["model/bevp_model_pkg.sv", "tb/bevp_tb.sv"],
+    "files": ["model/bevp_model_pkg.sv", "tb/bevp_tb_if.sv", "tb/bevp_tb_pkg.sv",
+              "tb/bevp_bench_pkg.sv", "tb/bevp_runs_pkg.sv", "tb/bevp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=misses +seed=1", "+test=backpressure +seed=2",
+                 "+test=commands +seed=3", "+test=edges +seed=4", "+test=shapes +seed=5",
+                 "+test=frames +seed=6", "+test=resets_alone +seed=7",
+                 "+test=resets_together +seed=8", "+test=registers +seed=9"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bevp_model_pkg.sv",
