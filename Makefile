@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/bevp.toml
 
-.PHONY: all test bench mutants xcheck early signoff
+.PHONY: all test bench mutants xcheck early floorplan-targets signoff
 
 all: test
 
@@ -19,14 +19,18 @@ mutants:
 
 # Four-state reset check
 xcheck:
-	scripts/xcheck.sh
+	scripts/own_check.sh xcheck scripts/xcheck.sh
 
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb
 
+# Floorplan and scan targets of the placed design
+floorplan-targets: place
+	scripts/own_check.sh check_floorplan $(MAKE) --no-print-directory check_floorplan
+
 # Continuous integration: function, reset check, flow through placement
-test: bench xcheck early check_floorplan
+test: bench xcheck early floorplan-targets
 
 # Whole sign-off from a clean checkout
 signoff:
