@@ -12,8 +12,6 @@ flow_rtl = $(shell tclsh flow/inputs.tcl rtl $(DESIGN_JSON))
 flow_kit = $(shell tclsh flow/inputs.tcl kit)
 flow_sessions := func.SS func.FF shift.SS shift.FF
 
-.PRECIOUS: $(FLOW_DIR)/5_place.%.sha
-
 .PHONY: synth floorplan pdn scan_replace place report check_floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -59,9 +57,6 @@ $(FLOW_DIR)/4_scan_replace.sha: $(FLOW_DIR)/3_pdn.odb FORCE
 $(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan_replace.odb $(FLOW_DIR)/kit.sha FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/place.tcl $(flow_settings) $(flow_constraints))
 
-$(FLOW_DIR)/5_place.%.sha: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/kit.sha FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/report.tcl $(flow_settings) $(flow_constraints) constraints/bevp_shift.sdc)
-
 # Stages
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha
 	$(call run,RTL_FILES='$(flow_rtl)' $(YOSYS) -c flow/synth.tcl,1_synth)
@@ -78,8 +73,16 @@ $(FLOW_DIR)/4_scan_replace.odb: $(FLOW_DIR)/4_scan_replace.sha
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.sha
 	$(call run,$(OPENROAD) -no_init -exit flow/place.tcl,5_place)
 
-$(FLOW_DIR)/reports/5_place.%.txt: $(FLOW_DIR)/5_place.%.sha
-	$(call run,STAGE=5_place MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(OPENROAD) -no_init -exit flow/report.tcl,5_place.$*)
+# Reports of a stage, one session for each mode and corner
+define stage_report
+.PRECIOUS: $(FLOW_DIR)/reports/$(1).%.sha
+$(FLOW_DIR)/reports/$(1).%.sha: $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/kit.sha FORCE
+	$$(call stamp,$(OPENROAD) -version,$$(filter-out FORCE,$$^) flow/report.tcl $(flow_settings) $(flow_constraints) constraints/bevp_shift.sdc)
+
+$(FLOW_DIR)/reports/$(1).%.txt: $(FLOW_DIR)/reports/$(1).%.sha
+	$$(call run,STAGE=$(1) MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) $(OPENROAD) -no_init -exit flow/report.tcl,$(1).$$*)
+endef
+$(eval $(call stage_report,5_place))
 
 # Floorplan and scan check of the placed design
 check_floorplan: $(FLOW_DIR)/5_place.odb
