@@ -512,9 +512,15 @@ module bevp
     );
   end
 
-  // The lanes keep their own valid bits, which must follow the side band.
+  // Check that fill beats come only while stage 6 holds no reading sample,
+  // and that the lanes' own valid bits follow the side band. The checks start
+  // after a reset, because the synchronizer output is unknown at first.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (~core_reset) begin
+    checks_armed <= checks_armed | core_reset;
+    if (checks_armed & ~core_reset) begin
+      assert (~(bank_read & beat_write));
       assert (interp_valid == {LANES{pool_valid}});
       assert (lane_valid == {LANES{lane_valid[0]}});
     end

@@ -44,13 +44,6 @@ module bevp_banks (
     end
   end
 
-  // Fill beats come only while stage 6 holds no reading sample.
-  always_ff @(posedge clk) begin
-    if (~reset) begin
-      assert (~(read & write));
-    end
-  end
-
   // four tile banks, even columns in the low half of a beat
   logic [3:0][127:0] read_data;
 

@@ -87,12 +87,6 @@ module bevp_outbuf (
     end
   end
 
-  // A tile is pooled only into a free buffer, never the one being streamed.
-  always_ff @(posedge clk) begin
-    if (~reset) begin
-      assert (~(sram_write[stream_buffer] & read));
-    end
-  end
 
   bevp_sram_256x128 u_out0 (
     .clk(clk),
@@ -200,9 +194,15 @@ module bevp_outbuf (
     end
   end
 
-  // A beat always moves on before the next one is complete.
+  // Check that the stream never reads the buffer being pooled and that a
+  // beat always moves on before the next one is complete. The checks start
+  // after a reset, because the synchronizer output is unknown at first.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (~reset) begin
+    checks_armed <= checks_armed | reset;
+    if (checks_armed & ~reset) begin
+      assert (~(sram_write[stream_buffer] & read));
       assert (~(beat_valid & ~transfer & beat_complete));
     end
   end
