@@ -1,0 +1,16 @@
+# Scan stitching
+
+.PHONY: scan scan_flush
+
+scan: $(FLOW_DIR)/6_scan.odb
+
+$(FLOW_DIR)/6_scan.sha: $(FLOW_DIR)/5_place.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/scan_stitch.tcl $(flow_settings))
+
+# The chain description is written with the database.
+$(FLOW_DIR)/6_scan.odb $(FLOW_DIR)/6_scan.chains &: $(FLOW_DIR)/6_scan.sha
+	$(call run,$(OPENROAD) -no_init -exit flow/scan_stitch.tcl,6_scan)
+
+# Flush every chain through the stitched netlist
+scan_flush: $(FLOW_DIR)/6_scan.odb $(FLOW_DIR)/6_scan.chains
+	$(call run,scripts/scan_flush.sh --db $(FLOW_DIR)/6_scan.odb --chains $(FLOW_DIR)/6_scan.chains --work $(FLOW_DIR)/scan_flush,scan_flush)
