@@ -23,7 +23,7 @@ xcheck:
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb --out build/signoff-early
 
 # Floorplan and scan targets of the placed design
 floorplan-targets: place
