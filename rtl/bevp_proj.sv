@@ -61,8 +61,8 @@ module bevp_proj
 
   // Recode X and Y into radix-4 Booth digits, shared by the three rows. The
   // top digit covers bit 9 alone, since both coordinates are unsigned.
-  logic [11:0] x_bits;
-  logic [11:0] y_bits;
+  logic [12:0] x_bits;
+  logic [12:0] y_bits;
   logic [5:0]  x_one;
   logic [5:0]  x_two;
   logic [5:0]  x_negative;
@@ -70,8 +70,8 @@ module bevp_proj
   logic [5:0]  y_two;
   logic [5:0]  y_negative;
 
-  assign x_bits = {1'b0, in_cell_x, 1'b0};
-  assign y_bits = {1'b0, in_cell_y, 1'b0};
+  assign x_bits = {2'b00, in_cell_x, 1'b0};
+  assign y_bits = {2'b00, in_cell_y, 1'b0};
 
   // the top digit is never negative, so every added one has a slot
 
