@@ -27,27 +27,31 @@ edge.
 Chains
 ------
 
-The chains below come from a run of the stage on the current placed database
-(9,083 scan flops, 124 clock gates). Link lengths are the Manhattan distances
+The chains below come from ``make scan`` on the current placed database
+(9,688 scan flops, 140 clock gates). Link lengths are the Manhattan distances
 between the cell centres along the chain, ports included, before routing.
 
-===== ===== ====================== ============ =========
-chain flops clocks                 scan_out     links (um)
-===== ===== ====================== ============ =========
-0     1,136 ``clk``                non-inverted 2,227
-1     1,136 ``cfg_clk``, ``clk``   non-inverted 2,659
-2     1,136 ``clk``                non-inverted 2,393
-3     1,135 ``clk``                inverted     2,404
-4     1,135 ``clk``                inverted     2,220
-5     1,135 ``clk``                inverted     2,180
-6     1,135 ``clk``                inverted     2,029
-7     1,135 ``clk``                inverted     2,539
-===== ===== ====================== ============ =========
+===== ===== ====================== ========= ==========
+chain flops clocks                 scan_out  links (um)
+===== ===== ====================== ========= ==========
+0     1,211 ``clk``                inverted  2,446
+1     1,211 ``cfg_clk``, ``clk``   inverted  2,955
+2     1,211 ``clk``                inverted  2,596
+3     1,211 ``clk``                inverted  2,592
+4     1,211 ``clk``                inverted  2,617
+5     1,211 ``clk``                inverted  2,399
+6     1,211 ``clk``                inverted  2,267
+7     1,211 ``clk``                inverted  2,620
+===== ===== ====================== ========= ==========
 
-The lengths differ by one flop at most. The 507 flops on ``cfg_clk`` cannot
-fill a chain of their own, so they form the head of chain 1, and one lockup
-latch (``scan_lockup_1``) joins them to the 629 ``clk`` flops that follow.
-No other chain changes clock.
+The lengths may differ by one flop, and here they are equal. The 507 flops on
+``cfg_clk`` cannot fill a chain of their own, so they form the head of chain
+1, and one lockup latch (``scan_lockup_1``) joins them to the 704 ``clk``
+flops that follow. No other chain changes clock. The stage takes 10 seconds.
+
+In the ``shift`` constraints at FF, with ideal clocks and wires estimated from
+placement, every scan input meets hold (worst slack 15 ps), and so does the
+lockup latch (21 ps). The tree and routing stages must keep it so.
 
 Clock domains and the lockup latch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,7 +79,7 @@ east half, so both ends of a chain lie near the south edge. Each band is
 entered from the end nearer the last flop.
 
 A band of height h with flops at density d has links of about 1 / (d h)
-across and h / 3 up, which is least at h = sqrt(3 / d). With 9,083 flops on
+across and h / 3 up, which is least at h = sqrt(3 / d). With 9,688 flops on
 the core's area less the macros this is 3.24 um, or twelve rows.
 
 Excluded and checked cells
@@ -118,14 +122,18 @@ compares every ``scan_out`` in every cycle with the bit that entered one
 chain length earlier. A broken, short or long chain gives output errors, and
 a misordered chain or a wrong chain description gives state errors.
 
-=================================== ============= ============ ====================
-run                                 output errors state errors result
-=================================== ============= ============ ====================
-stitched netlist, Verilator         0             0            PASS
-stitched netlist, Icarus            0             0            PASS
-``--fault swap`` (chain 3)          0             4            FAIL
-``--fault skip`` (chain 3)          4,590         1,268        FAIL
-=================================== ============= ============ ====================
+The first run is ``make scan_flush`` on the chains above. The other runs
+used an earlier placed database of 9,083 flops (chains of 1,135 and 1,136).
+
+=================================== ====== ============= ============ ======
+run                                 flops  output errors state errors result
+=================================== ====== ============= ============ ======
+stitched netlist, Verilator         9,688  0             0            PASS
+stitched netlist, Verilator         9,083  0             0            PASS
+stitched netlist, Icarus            9,083  0             0            PASS
+``--fault swap`` (chain 3)          9,083  0             4            FAIL
+``--fault skip`` (chain 3)          9,083  4,590         1,268        FAIL
+=================================== ====== ============= ============ ======
 
 The Verilator build takes about 6 minutes on two threads and the simulation
 2 seconds. Icarus (``--simulator icarus``) builds in 14 seconds but simulates
