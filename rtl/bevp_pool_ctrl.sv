@@ -28,12 +28,12 @@ module bevp_pool_ctrl
 
   // Build the count reciprocal table R(c) = round(2^16 / c). Entry 0 is never
   // used for a nonzero sum, because a cell without valid samples sums to zero.
-  typedef logic [RECIP_WIDTH-1:0] recip_table_t [64];
+  typedef logic [64*RECIP_WIDTH-1:0] recip_table_t;
 
   function automatic recip_table_t count_recip_table();
     recip_table_t table_value;
     for (int count = 0; count < 64; count++) begin
-      table_value[count] = (count == 0) ? '0 : RECIP_WIDTH'(((1 << 17) + count) / (2 * count));
+      table_value[count*RECIP_WIDTH +: RECIP_WIDTH] = (count == 0) ? '0 : RECIP_WIDTH'(((1 << 17) + count) / (2 * count));
     end
     return table_value;
   endfunction
@@ -88,7 +88,7 @@ module bevp_pool_ctrl
   logic       held_tile_last;
 
   always_ff @(posedge cell_clock) begin
-    final_recip <= COUNT_RECIP[count_next];
+    final_recip <= COUNT_RECIP[count_next*RECIP_WIDTH +: RECIP_WIDTH];
     held_cell <= in_cell;
     held_pass <= in_pass;
     held_buffer <= in_buffer;

@@ -233,12 +233,16 @@ module bevp_proj
   logic [9:0]       x_limit;
   logic [9:0]       y_limit;
 
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      coordinate[axis] = 15'($signed(product[axis]) >>> (product_position + 6'd10));
-      in_range[axis] = ~product[axis][51] & ((product[axis][50:25] & (26'h3ffffff << product_position)) == '0);
-    end
-  end
+  logic [51:0] x_product_word;
+  logic [51:0] y_product_word;
+
+  assign x_product_word = product[0];
+  assign y_product_word = product[1];
+
+  assign coordinate[0] = 15'($signed(x_product_word) >>> (product_position + 6'd10));
+  assign coordinate[1] = 15'($signed(y_product_word) >>> (product_position + 6'd10));
+  assign in_range[0] = ~x_product_word[51] & ((x_product_word[50:25] & (26'h3ffffff << product_position)) == '0);
+  assign in_range[1] = ~y_product_word[51] & ((y_product_word[50:25] & (26'h3ffffff << product_position)) == '0);
 
   assign x_limit = {width_tiles, 3'b000} - 10'd2;
   assign y_limit = {height_tiles, 3'b000} - 10'd2;

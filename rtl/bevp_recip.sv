@@ -12,12 +12,12 @@ module bevp_recip (
 
   // Build the seed table S(i) = round(2^23 / (129 + 2i)). The divisor is odd,
   // so the half-up rounding below never meets a tie.
-  typedef logic [15:0] seed_table_t [64];
+  typedef logic [64*16-1:0] seed_table_t;
 
   function automatic seed_table_t seed_table();
     seed_table_t table_value;
     for (int index = 0; index < 64; index++) begin
-      table_value[index] = 16'(((1 << 24) + 129 + 2 * index) / (2 * (129 + 2 * index)));
+      table_value[index*16 +: 16] = 16'(((1 << 24) + 129 + 2 * index) / (2 * (129 + 2 * index)));
     end
     return table_value;
   endfunction
@@ -27,12 +27,12 @@ module bevp_recip (
   // Build E(i) = 2^22 - (64 + i) S(i), the seed error of the mantissa's top
   // seven bits. With m = (64 + i) 2^10 + m[9:0] it gives
   // 2^32 - m S = E(i) 2^10 - m[9:0] S without a 17 x 16 multiply.
-  typedef logic [14:0] error_table_t [64];
+  typedef logic [64*15-1:0] error_table_t;
 
   function automatic error_table_t error_table();
     error_table_t table_value;
     for (int index = 0; index < 64; index++) begin
-      table_value[index] = 15'((1 << 22) - (64 + index) * SEED[index]);
+      table_value[index*15 +: 15] = 15'((1 << 22) - (64 + index) * SEED[index*16 +: 16]);
     end
     return table_value;
   endfunction
@@ -41,12 +41,12 @@ module bevp_recip (
 
   // Keep 3 S(i) as well, so that the seed error takes radix-4 digits of the
   // mantissa.
-  typedef logic [17:0] triple_table_t [64];
+  typedef logic [64*18-1:0] triple_table_t;
 
   function automatic triple_table_t triple_table();
     triple_table_t table_value;
     for (int index = 0; index < 64; index++) begin
-      table_value[index] = 18'(3 * SEED[index]);
+      table_value[index*18 +: 18] = 18'(3 * SEED[index*16 +: 16]);
     end
     return table_value;
   endfunction
@@ -111,9 +111,9 @@ module bevp_recip (
 
   always_ff @(posedge clk) begin
     mantissa_low <= mantissa[9:0];
-    out_seed <= SEED[mantissa[15:10]];
-    triple_seed <= TRIPLE_SEED[mantissa[15:10]];
-    error_base <= ERROR_BASE[mantissa[15:10]];
+    out_seed <= SEED[mantissa[15:10]*16 +: 16];
+    triple_seed <= TRIPLE_SEED[mantissa[15:10]*18 +: 18];
+    error_base <= ERROR_BASE[mantissa[15:10]*15 +: 15];
     seed_position <= 6'd33 - {coarse_bytes, 3'b000} - 6'(coarse_bits);
   end
 

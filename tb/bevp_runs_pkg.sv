@@ -150,6 +150,11 @@ package bevp_runs_pkg;
       load_settings(4, 8, 8, bases);
       load_contained(desc, 3, 2, 4, 1);
 
+      // One slice whose every footprint spans four tiles, so that a single
+      // miss needs four bursts
+      load_entry(3, relative_entry(desc.tile_x, desc.tile_y, 4096, 0.01, 0.0, 47.5, 0.0, 0.01,
+                                   47.5, 0.0, 0.0, 1.0));
+
       // Fail three half tiles that the tile looks up early, midway and late
       settings = mirror_settings();
       lookups = tile_lookups(hom_table, settings, desc);
