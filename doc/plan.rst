@@ -248,7 +248,7 @@ stage   work                                            cycles
 4       reciprocal, coordinates, validity, footprint    6
 5       tag lookup (four ports), miss register          1
 6       bank address, bank SRAM read                    1
-7       bank data register, crossbar, interpolation     4
+7       bank data register, crossbar, interpolation     5
 8       pooling update                                  1
 9       finalize (mean product, rounding, saturation)   3
 10      output buffer write (maximum, then mean word)   2
@@ -465,9 +465,51 @@ the 20 ps pin skew is added to the uncertainty.
 Size
 ~~~~
 
-At 16 lanes the plan estimates 48,000 cells before scan and clock tree, about
-44,000 after mapping, and 50,000 placed. The measured counts are in the run
-records.
+The plan estimated 48,000 cells before scan and clock tree, about 44,000
+after mapping and 50,000 placed. The first synthesis of the full RTL measured
+far more, mostly in multiply arrays: the 16 lanes take about 46,000 cells and
+the projection about 22,000. The planned size is therefore corrected to the
+measured one, and the design is neither padded nor cut to meet the estimate.
+
+========================== ============ ============== ====================
+count                      plan         measured       run
+========================== ============ ============== ====================
+synthesized cells          44,000       101,275        r1 (RTL 838c398)
+placed cells (no taps)     50,000       109,478        r1
+standard-cell area         7,100 um2    13,244 um2     r1, with scan flops
+macro area                 9,983 um2    9,983 um2
+========================== ============ ============== ====================
+
+Outline
+~~~~~~~
+
+The flow sizes the core from the synthesized area, with each flop counted at
+the area of its scan twin, plus the macro area, at 52% starting utilization
+in a 3:2 rectangle, rounded up to the placement grid (0.432 um across,
+0.54 um up). For r1 this gives (13,244 + 9,983) / 0.52 = 44,667 um2, a core of
+259.20 x 172.80 um (44,790 um2, 51.9%), inside a die of 261.36 x 174.96 um.
+The outline is fixed from the measured area at RTL freeze, which has not been
+declared yet.
+
+Floorplan
+~~~~~~~~~
+
+The data enters at the north, flows south through the cache and east through
+the lanes, and leaves at the east. The homography SRAM sits at the north-west
+corner, mirrored so that its pin edge faces east into the 59.8 um projection
+column. The four tile banks stand in two mirrored pairs flush with the north
+edge, each pair facing a 16.2 um channel that holds its read registers and
+write multiplexers. The output buffers form a third mirrored pair at the
+south-east corner, with the stream pins on the east edge beside them. Macros
+keep a 2.16 um halo, and the channels keep soft blockages. The AXI4-Lite pins
+are on the north edge west of the centre and the AXI4 read pins east of it,
+above the banks. Scan pins are on the south edge.
+
+Every third M7 track (x = 0.016 + 0.192 k um from the die origin) is reserved
+for the chip's buses, so the chip's M7 grid must line up with it. The grid is
+M1 and M2 rails, straps that reach the macros' M4 supply pins, and an M8 and
+M9 mesh (1.6 um straps at a 21.6 um pitch, to be derived again from the first
+power figure), with the supply pins on M9.
 
 Verification
 ------------

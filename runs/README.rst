@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow. Figures at SS are setup, at FF hold, with
+wires estimated from placement until routing. Figures that depend on the
+SRAMs rest on their typical-only views and are estimates.
+
+==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
+run  commit    stage        WNS (ps)  TNS (ps)   hold WNS (ps) overflow DRC   cells     area (um2)
+==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
+r0   ed612db   5_place      -169.5    -94,508    not read      not run  n/a   83,757 *  20,810 synth **
+r0b  d593ebd   5_place      -140.5    -51,960    -7.5          not run  n/a   96,388    not recorded
+r1   838c398   5_place      -4.5      -48.2      -31.2 (FF)    not run  n/a   109,478   13,244 cells, 9,983 macros
+==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
+
+\* synthesized count; the placed count was not recorded. \** Liberty area of the
+first mapping, macros included.
+
+Records
+-------
+
+- ``r1_trial_placement.rst``: the trial netlist placed on the designed
+  floorplan, and the synthesis script that brought it within 5% of the period.
