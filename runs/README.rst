@@ -8,13 +8,14 @@ SRAMs rest on their typical-only views and are estimates.
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 run  commit    stage        WNS (ps)  TNS (ps)   hold WNS (ps) overflow DRC   cells     area (um2)
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
-r0   ed612db   5_place      -169.5    -94,508    not read      not run  n/a   83,757 *  20,810 synth **
-r0b  d593ebd   5_place      -140.5    -51,960    -7.5          not run  n/a   96,388    not recorded
+r0   ed612db†  5_place      -169.5    -94,508    not read      not run  n/a   83,757 *  20,810 synth **
+r0b  d593ebd†  5_place      -140.5    -51,960    -7.5          not run  n/a   96,388    not recorded
 r1   838c398   5_place      -4.5      -48.2      -31.2 (FF)    not run  n/a   109,478   13,244 cells, 9,983 macros
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 \* synthesized count; the placed count was not recorded. \** Liberty area of the
-first mapping, macros included.
+first mapping, macros included. † The commits of r0 and r0b were not
+recorded with the runs; these are the newest RTL commits before each run.
 
 Records
 -------
