@@ -34,3 +34,8 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, released through the two-stage reset synchronizers"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 1 passes from the cfg_clk flops to the clk flops"
