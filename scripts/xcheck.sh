@@ -1,13 +1,10 @@
 #!/bin/bash
-# Four-state reset check of the RTL with Icarus Verilog
-#
-# Usage: scripts/xcheck.sh [RTL_DIR]
-# RTL_DIR stands in for rtl/ in the file list of design.json, so that a
-# modified copy of the RTL can be checked.
+# Four-state reset check of the RTL
 
 set -u
 cd "$(dirname "$0")/.."
 
+# A folder given as the argument stands in for rtl/, to check a modified copy
 rtl_dir=${1:-rtl}
 out=build/tb/xcheck
 mkdir -p "$out"
