@@ -29,8 +29,9 @@ early: place
 floorplan-targets: place
 	scripts/own_check.sh check_floorplan $(MAKE) --no-print-directory check_floorplan
 
-# Continuous integration: function, reset check, flow through placement
-test: bench xcheck early floorplan-targets
+# Continuous integration: function and mutants, reset check, flow through
+# placement
+test: mutants xcheck early floorplan-targets
 
 # Whole sign-off from a clean checkout
 signoff:

@@ -19,6 +19,7 @@ routing and the whole sign-off run have not yet been run on it.
 | bench, every run | pass | 10 of 10 pass | dd89ede, `make bench` |
 | warm throughput | at least 1.0 sample per cycle | 1.0 | dd89ede, `make bench` (workload) |
 | four-state reset check | no unknown control output | pass | dd89ede, `make xcheck` |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (4 survivors listed in `tb/README.rst`) | dd89ede, `make mutants` |
 | setup at SS, placed | WNS no worse than -47 ps | -4.5 ps (TNS -48.2 ps) | 838c398 RTL, 20cf3c5 flow, r1 |
 | hold at FF | met | -31.2 ps before the clock tree (ideal clocks) | r1 |
 | synthesized cells | about 44,000 (plan) | 101,275 | r1 |
@@ -39,7 +40,7 @@ mostly in the lanes' and the projection's multiply arrays; `doc/plan.rst`
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: `signoff run --only lock,design,bench`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
+| `make test` | the CI checks: `signoff run --only lock,design,bench,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, power grid, scan flop replacement and placement, each stage redone only when the content of its inputs changes |
 | `make report` | timing reports of the placed design at SS and FF in both modes |
 | `make scan scan_flush` | scan stitching and the flush simulation of every chain |
