@@ -39,3 +39,8 @@ reason = "asynchronous reset inputs, released through the two-stage reset synchr
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 1 passes from the cfg_clk flops to the clk flops"
+
+[power]
+workload = "test=workload"
+from_ns = "warm_window_start_ns"
+to_ns = "warm_window_end_ns"
