@@ -474,9 +474,9 @@ measured one, and the design is neither padded nor cut to meet the estimate.
 ========================== ============ ============== ====================
 count                      plan         measured       run
 ========================== ============ ============== ====================
-synthesized cells          44,000       101,275        r1 (RTL 838c398)
-placed cells (no taps)     50,000       109,478        r1
-standard-cell area         7,100 um2    13,244 um2     r1, with scan flops
+synthesized cells          44,000       99,124         r2 (dd89ede)
+placed cells (no taps)     50,000       107,204        r2
+standard-cell area         7,100 um2    13,244 um2     r1 (838c398), with scan flops
 macro area                 9,983 um2    9,983 um2
 ========================== ============ ============== ====================
 

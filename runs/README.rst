@@ -11,6 +11,7 @@ run  commit    stage        WNS (ps)  TNS (ps)   hold WNS (ps) overflow DRC   ce
 r0   ed612db†  5_place      -169.5    -94,508    not read      not run  n/a   83,757 *  20,810 synth **
 r0b  d593ebd†  5_place      -140.5    -51,960    -7.5          not run  n/a   96,388    not recorded
 r1   838c398   5_place      -4.5      -48.2      -31.2 (FF)    not run  n/a   109,478   13,244 cells, 9,983 macros
+r2   dd89ede   5_place      +0.6      0          -35.0 (FF)    not run  n/a   107,204   core 44,790
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 \* synthesized count; the placed count was not recorded. \** Liberty area of the
@@ -22,3 +23,5 @@ Records
 
 - ``r1_trial_placement.rst``: the trial netlist placed on the designed
   floorplan, and the synthesis script that brought it within 5% of the period.
+- ``r2_ci_placement.rst``: the same flow from a clean clone through ``.ci/run``,
+  after the projection fix.

@@ -10,7 +10,7 @@ block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 The design is **not signed off**. It is placed and scan-stitched; clock tree,
 routing and the whole sign-off run have not yet been run on it.
 
-![Placement of run r1: registers by unit, unnamed logic grey](runs/r1_trial_placement.png)
+![Placement of run r2: registers by unit, unnamed logic grey](runs/r2_placement.png)
 
 ## Targets and measured results
 
@@ -20,14 +20,14 @@ routing and the whole sign-off run have not yet been run on it.
 | warm throughput | at least 1.0 sample per cycle | 1.0 | dd89ede, `make bench` (workload) |
 | four-state reset check | no unknown control output | pass | dd89ede, `make xcheck` |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (4 survivors listed in `tb/README.rst`) | dd89ede, `make mutants` |
-| setup at SS, placed | WNS no worse than -47 ps | -4.5 ps (TNS -48.2 ps) | 838c398 RTL, 20cf3c5 flow, r1 |
-| hold at FF | met | -31.2 ps before the clock tree (ideal clocks) | r1 |
-| synthesized cells | about 44,000 (plan) | 101,275 | r1 |
-| placed cells | about 50,000 (plan) | 109,478 plus 6,482 taps | r1 |
-| starting utilization | 52% in a 3:2 outline | 51.9%, core 259.20 x 172.80 um | r1 |
-| SLVT share | at most 35% of cells | 0.2% | r1 |
-| scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch, flush passes | 683a441, r1 placement |
-| pooling loop | one cycle at SS | +240 ps slack | r1 |
+| setup at SS, placed | WNS no worse than -47 ps | +0.6 ps (TNS 0) | dd89ede, r2 |
+| hold at FF | met | -35.0 ps before the clock tree (ideal clocks) | dd89ede, r2 |
+| synthesized cells | about 44,000 (plan) | 99,124 | dd89ede, r2 |
+| placed cells | about 50,000 (plan) | 107,204 plus 6,468 taps | dd89ede, r2 |
+| starting utilization | 52% in a 3:2 outline | 51.85%, core 259.20 x 172.80 um | dd89ede, r2 |
+| SLVT share | at most 35% of cells | 0.6% | dd89ede, r2 |
+| scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch, flush passes | 683a441, on the r1 placement |
+| pooling loop | one cycle at SS | +240 ps slack | 838c398, r1 |
 | clock trees, routing, GDS, IR drop, DRC, LVS | clean | not run yet | |
 | sign-off | SIGNOFF PASS | not run yet (only `--only lock,design,bench` and `--early`) | |
 
