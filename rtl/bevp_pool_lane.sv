@@ -45,9 +45,13 @@ module bevp_pool_lane
   end
 
   // A cell has at least four samples, so its two passes never meet the next
-  // cell's first pass in the shared array below.
+  // cell's first pass in the shared array below. The check starts after a
+  // reset, because the registers are unknown at first.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    checks_armed <= checks_armed | reset;
+    if (checks_armed & ~reset) begin
       assert (!(cell_done && product_valid));
     end
   end
