@@ -47,6 +47,8 @@ mostly in the lanes' and the projection's multiply arrays; `doc/plan.rst`
 | `make signoff` | the whole sign-off run |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
+`make test` took 26 min 31 s from a clean clone of 463efa8 at 8 threads, most
+of it in placement; that is over the 20 minute aim for CI.
 
 ## Tools
 
