@@ -1,0 +1,64 @@
+# Back-end stage session
+
+source flow/open.tcl
+source flow/clock_sinks.tcl
+
+# Run the back end at four threads, so that its runs repeat exactly
+set_thread_count 4
+
+# Load the slow and the fast corner, with the SRAMs' typical views in both
+proc read_corners {} {
+    global flow_vts
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat [cell_libs $corner $flow_vts] [macro_libs]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Set wire parasitics, routing layers and the cells that repair may use
+#
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on
+# M4 and M5 at about 19 ohm/um, so clock wires take the M5 values.
+proc set_wires {} {
+    global platform_dir signal_layers dont_use_cells
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $signal_layers -clock M4-M7
+    set_dont_use $dont_use_cells
+}
+
+# Read the constraints with propagated clocks
+#
+# Port delays count from the mean arrival of each clock. Scan enable is
+# left free, which the functional constraints hold low, so that repair
+# sees the shift paths too and fixes their hold. Its setup is cut, because
+# it changes only in shift, at 100 MHz.
+proc read_built_constraints {} {
+    global flow_sdc
+    set ::clock_tree_built 1
+    read_constraints $flow_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Extract a routed database, estimate any other from placement
+#
+# Global routes are not kept in the database, so before detailed routing
+# the wires are estimated from placement, with clock wires on M5 as the
+# tree was built. Returns how the parasitics were found.
+proc load_parasitics {} {
+    global platform_dir
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+            return "extracted from the routed wires"
+        }
+    }
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    return "estimated from placement"
+}

@@ -1,0 +1,115 @@
+# Clock sinks and insertion delays
+
+# Map each register of a clock to its clock pin, SRAMs apart
+proc clock_sinks {clock} {
+    set sinks [dict create flops {} srams {}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of $pin]
+        set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "srams" : "flops"}]
+        dict set sinks $kind [get_full_name $cell] $pin
+    }
+    return $sinks
+}
+
+# Return the insertion delay of a clock pin in one scene (corner), midway
+# between the early and the late arrival of the rising clock edge. A pin
+# that the clock does not reach gives an empty string.
+proc insertion_delay {pin clock corner} {
+    set times {}
+    get_property $pin arrival_max_rise
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            lassign [$path tag] index scene transition source edge
+            if {$scene eq $corner && $source eq $clock && $edge eq "^"} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    set seconds [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    return [sta::time_sta_ui $seconds]
+}
+
+# Return min, mean and max insertion over a list of clock pins, and stop on
+# a pin that the clock misses
+proc insertion_summary {pins clock corner} {
+    if {![llength $pins]} {
+        error "no $clock clock pins to measure at $corner"
+    }
+    set delays {}
+    foreach pin $pins {
+        set delay [insertion_delay $pin $clock $corner]
+        if {$delay eq ""} {
+            error "$clock does not reach [get_full_name $pin] at $corner"
+        }
+        lappend delays $delay
+    }
+    set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    return [list [tcl::mathfunc::min {*}$delays] $mean [tcl::mathfunc::max {*}$delays]]
+}
+
+# Return the flops, by name and clock pin, whose pins are among a list
+proc flops_among {pins flops} {
+    set found {}
+    foreach pin $pins {
+        if {[string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        set name [get_full_name [get_cells -of $pin]]
+        if {[dict exists $flops $name]} {
+            dict set found $name [dict get $flops $name]
+        }
+    }
+    return $found
+}
+
+# Find the flops on both sides of the paths between cfg_clk and clk
+#
+# Each cfg_clk flop is traced forward to the endpoints it reaches and
+# backward to the flops that reach it, along enabled arcs only, so that
+# the scan paths that case analysis turns off do not count.
+proc crossing_registers {} {
+    set core [dict get [clock_sinks clk] flops]
+    set config [dict get [clock_sinks cfg_clk] flops]
+    set core_side {}
+    set config_side {}
+    dict for {name clock_pin} $config {
+        set cell [get_cells -of $clock_pin]
+        set outputs [get_pins -of $cell -filter "direction==output"]
+        set inputs [get_pins -of $cell -filter "direction==input"]
+        set reached [concat [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] \
+            [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled]]
+        set others [flops_among $reached $core]
+        if {[dict size $others]} {
+            set core_side [dict merge $core_side $others]
+            dict set config_side $name $clock_pin
+        }
+    }
+    return [dict create clk [dict values $core_side] cfg_clk [dict values $config_side]]
+}
+
+# Find the flops of a clock that start or end a path at a port
+proc port_registers {clock} {
+    set flops [dict get [clock_sinks $clock] flops]
+    set clock_ports {}
+    foreach other [all_clocks] {
+        lappend clock_ports {*}[lmap source [get_property $other sources] { get_full_name $source }]
+    }
+    set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
+    set ends {}
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend ends [$path_end pin]
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend ends [lindex [[$path_end path] pins] 0]
+    }
+    return [dict values [flops_among $ends $flops]]
+}

@@ -1,0 +1,38 @@
+# Global routing
+
+source flow/back_open.tcl
+
+# Load the design at both corners
+read_db $build_dir/7_cts.odb
+read_corners
+read_built_constraints
+set_wires
+set block [ord::get_db_block]
+
+# Route globally, and stop on any overflow
+#
+# The floorplan leaves every third M7 track out of the track grid, so the
+# router's M7 capacity already counts only the two free tracks of three.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose
+odb::dbIntProperty_create $block global_route_overflow 0
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# Legalize the repairs and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.incremental.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_stage 8_grt

@@ -1,0 +1,119 @@
+# Clock tree report
+
+source flow/back_open.tcl
+
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/10_final.odb"}]
+set corner $::env(CORNER)
+set stage [file rootname [file tail $database]]
+puts "Clock report: $database at $corner"
+
+# Load one corner with propagated clocks
+read_db $database
+read_libraries $corner
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set scene [sta::scenes]
+
+set parasitics [load_parasitics]
+
+set lines [list "Clock report of $stage at $corner, parasitics $parasitics" ""]
+set failures {}
+
+# Run one section, and record a section that cannot be computed as a failure
+proc section {title body} {
+    global lines failures
+    puts "Clock report: $title"
+    lappend lines $title
+    if {[catch {uplevel 1 $body} message]} {
+        lappend lines "    cannot be computed: $message"
+        lappend failures "$title cannot be computed: $message"
+    }
+    lappend lines ""
+}
+
+proc row {args} {
+    global lines
+    lappend lines "    [format {*}$args]"
+}
+
+# Check that a tree stands between each clock port and its registers
+section "Clock trees" {
+    foreach clock {clk cfg_clk} {
+        set direct 0
+        set sinks [clock_sinks $clock]
+        set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+        dict for {name pin} [dict get $sinks flops] {
+            if {[[sta::sta_to_db_pin $pin] getNet] eq $port_net} {
+                incr direct
+            }
+        }
+        row "%-8s %5d flops, %d SRAMs, %d flops on the port net" $clock \
+            [dict size [dict get $sinks flops]] [dict size [dict get $sinks srams]] $direct
+        if {$direct} {
+            lappend failures "$clock drives $direct flops with no tree between"
+        }
+    }
+}
+
+# Insertion delay and clock slew at the flops and SRAMs of each clock
+section "Insertion delay (ps)" {
+    row "%-8s %8s %8s %8s %8s %10s" clock min mean max skew "max slew"
+    foreach clock {clk cfg_clk} {
+        set sinks [clock_sinks $clock]
+        set pins [dict values [dict get $sinks flops]]
+        lassign [insertion_summary $pins $clock $scene] least mean most
+        set clock_mean($clock) $mean
+        set slews [lsort -real -index 0 [lmap pin $pins { list [get_property $pin slew_max] $pin }]]
+        lassign [lindex $slews end] slew slew_pin
+        row "%-8s %8.1f %8.1f %8.1f %8.1f %10.1f at %s" $clock $least $mean $most [expr {$most - $least}] \
+            $slew [get_full_name $slew_pin]
+        dict for {name pin} [dict get $sinks srams] {
+            row "%-8s %8.1f at SRAM %s" "" [insertion_delay $pin $clock $scene] $name
+        }
+    }
+}
+
+# Skew at the flops on port paths
+section "Port registers (ps)" {
+    row "%-8s %6s %8s %8s %8s %16s" clock flops min max skew "off clock mean"
+    foreach clock {clk cfg_clk} {
+        set pins [port_registers $clock]
+        lassign [insertion_summary $pins $clock $scene] least mean most
+        set offset [expr {max($most - $clock_mean($clock), $clock_mean($clock) - $least)}]
+        row "%-8s %6d %8.1f %8.1f %8.1f %16.1f" $clock [llength $pins] $least $most [expr {$most - $least}] $offset
+    }
+}
+
+# Balance of the two trees at the crossing flops
+set bound 30.0
+section "Crossing registers (ps)" {
+    set crossing [crossing_registers]
+    row "%-8s %6s %8s %8s %8s" clock flops min mean max
+    foreach clock {clk cfg_clk} {
+        set pins [dict get $crossing $clock]
+        lassign [insertion_summary $pins $clock $scene] least crossing_mean($clock) most
+        row "%-8s %6d %8.1f %8.1f %8.1f" $clock [llength $pins] $least $crossing_mean($clock) $most
+    }
+    set difference [expr {$crossing_mean(cfg_clk) - $crossing_mean(clk)}]
+    row "cfg_clk mean less clk mean: %.1f ps, bound %.0f ps" $difference $bound
+    if {abs($difference) > $bound} {
+        lappend failures [format "cfg_clk is %.1f ps off clk at the crossing flops, more than %.0f ps" $difference $bound]
+    }
+}
+
+# Write the report
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+lappend lines "$verdict clock report of $stage at $corner"
+foreach failure $failures {
+    lappend lines "    $failure"
+}
+file mkdir $build_dir/reports
+set report $build_dir/reports/clock.$stage.$corner.txt
+set channel [open $report w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+puts "Clock report: written to $report"
+if {[llength $failures]} {
+    exit 1
+}
