@@ -16,6 +16,9 @@ proc clock_sinks {clock} {
 # that the clock does not reach gives an empty string.
 proc insertion_delay {pin clock corner} {
     set times {}
+
+    # Read a property first, because the path iterator alone does not make
+    # the timer find the pin's arrivals.
     get_property $pin arrival_max_rise
     set vertex [lindex [$pin vertices] 0]
     foreach side {min max} {

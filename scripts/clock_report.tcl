@@ -13,7 +13,6 @@ read_libraries $corner
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set scene [sta::scenes]
-
 set parasitics [load_parasitics]
 
 set lines [list "Clock report of $stage at $corner, parasitics $parasitics" ""]
@@ -31,6 +30,7 @@ proc section {title body} {
     lappend lines ""
 }
 
+# Add one indented line to the report
 proc row {args} {
     global lines
     lappend lines "    [format {*}$args]"
