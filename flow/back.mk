@@ -7,6 +7,7 @@ PYTHON ?= python3
 back_openroad = taskset -c $(BACK_CPUS) $(OPENROAD)
 back_stages := 7_cts 8_grt 9_route 10_final
 back_sessions := func.SS func.FF shift.SS shift.FF
+back_tcl := flow/back_open.tcl flow/clock_sinks.tcl $(flow_settings)
 platform_dir := $(FLOW_HOME)/platforms/asap7
 gds_dir := $(FLOW_DIR)/gds
 gds_lefs = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef [cell_lefs $$flow_vts] [macro_lefs]]' | tclsh)
@@ -24,16 +25,16 @@ clock_report: $(FLOW_DIR)/reports/clock.10_final.SS.txt $(FLOW_DIR)/reports/cloc
 
 # Input stamps
 $(FLOW_DIR)/7_cts.sha: $(CTS_INPUT) $(FLOW_DIR)/kit.sha FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/cts.tcl flow/clock_sinks.tcl $(flow_settings) $(flow_constraints))
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/cts.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/8_grt.sha: $(FLOW_DIR)/7_cts.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/groute.tcl $(flow_settings) $(flow_constraints))
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/groute.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/9_route.sha: $(FLOW_DIR)/8_grt.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/droute.tcl $(flow_settings))
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/droute.tcl $(back_tcl))
 
 $(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_route.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl $(flow_settings))
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl $(back_tcl))
 
 $(FLOW_DIR)/10_final.gds.sha: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/kit.sha FORCE
 	$(call stamp,$(KLAYOUT) -v,$(filter-out FORCE,$^) $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(platform_dir)/KLayout/asap7.lyt $(gds_cells))
@@ -69,7 +70,7 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.gds.sha
 # Reports of each stage by mode and corner, and of the clock trees
 define stage_report
 $(FLOW_DIR)/reports/$(1).$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
-	$$(call stamp,$$(OPENROAD) -version,$$(filter-out FORCE,$$^) flow/back_report.tcl $$(flow_settings) $$(flow_constraints) constraints/bevp_shift.sdc)
+	$$(call stamp,$$(OPENROAD) -version,$$(filter-out FORCE,$$^) flow/back_report.tcl $$(back_tcl) $$(flow_constraints) constraints/bevp_shift.sdc)
 
 $(FLOW_DIR)/reports/$(1).$(2).txt: $(FLOW_DIR)/reports/$(1).$(2).sha
 	$$(call run,STAGE=$(1) MODE=$(basename $(2)) CORNER=$(subst .,,$(suffix $(2))) $$(back_openroad) -no_init -exit flow/back_report.tcl,$(1).$(2))
@@ -78,7 +79,7 @@ $(foreach stage,$(back_stages),$(foreach session,$(back_sessions),$(eval $(call 
 
 define clock_report_rule
 $(FLOW_DIR)/reports/clock.$(1).$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
-	$$(call stamp,$$(OPENROAD) -version,$$(filter-out FORCE,$$^) scripts/clock_report.tcl flow/clock_sinks.tcl $$(flow_settings) $$(flow_constraints))
+	$$(call stamp,$$(OPENROAD) -version,$$(filter-out FORCE,$$^) scripts/clock_report.tcl $$(back_tcl) $$(flow_constraints))
 
 $(FLOW_DIR)/reports/clock.$(1).$(2).txt: $(FLOW_DIR)/reports/clock.$(1).$(2).sha
 	$$(call run,CLOCK_DB=$(FLOW_DIR)/$(1).odb CORNER=$(2) $$(back_openroad) -no_init -exit scripts/clock_report.tcl,clock.$(1).$(2))

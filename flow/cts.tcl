@@ -2,22 +2,20 @@
 
 source flow/back_open.tcl
 
+# Load the design at both corners with ideal clocks
 set input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$build_dir/6_scan.odb"}]
 puts "Clock tree: reading $input"
 read_db $input
-
 read_corners
 read_constraints $flow_sdc
 check_constraints
 set_wires
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_buffer BUFx12_ASAP7_75t_SL
 
-# Buffer each clock port at its pin, so that the port's driver sees one
-# short wire and the tree starts from a strong buffer. A pin above a macro
-# gets its buffer just below the macro's halo.
+# Find a site inside the core next to a pin, below the halo of a macro
+# that stands under the pin
 proc pin_location {port} {
     global block dbu macro_halo
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -34,9 +32,13 @@ proc pin_location {port} {
     }
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# Buffer each clock port at its pin
 #
-# The port buffer is of a size that the tree builder does not use, because
-# it skips a clock net that already holds one of its own buffers (CTS-0105).
+# The port's driver then sees one short wire, and the tree starts from a
+# strong buffer. The port buffer is of a size that the tree builder does
+# not use, because it skips a clock net that already holds one of its own
+# buffers (CTS-0105).
 foreach clock {clk cfg_clk} {
     insert_buffer -net $clock -buffer_cell BUFx16f_ASAP7_75t_SL -location [pin_location $clock] \
         -buffer_name ${clock}_port_buffer -net_name ${clock}_port
@@ -49,12 +51,11 @@ foreach clock {clk cfg_clk} {
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend srams $inst [$pin getNet]
-        $pin disconnect
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
     }
 }
-puts "Clock tree: [expr {[llength $srams] / 2}] SRAM clock pins set aside"
+puts "Clock tree: [llength $srams] SRAM clock pins set aside"
 
 # Build the trees of clk and cfg_clk
 #
@@ -71,7 +72,6 @@ clock_tree_synthesis -root_buf $tree_buffer \
 # at TT, where sign-off allows 60 ps.
 repair_clock_nets -max_wire_length 60
 detailed_placement
-
 set_propagated_clock [all_clocks]
 
 # Balance cfg_clk to clk at the crossing flops
@@ -82,6 +82,8 @@ set_propagated_clock [all_clocks]
 # stage at the port is then sized to trim what remains.
 set crossing [crossing_registers]
 puts "Clock tree: [llength [dict get $crossing clk]] clk and [llength [dict get $crossing cfg_clk]] cfg_clk crossing flops"
+
+# Measure cfg_clk less clk at the crossing flops at both corners
 proc crossing_difference {} {
     global crossing
     estimate_parasitics -placement
@@ -96,9 +98,12 @@ proc crossing_difference {} {
         $mean(SS) $mean(FF) [dict get $difference SS] [dict get $difference FF]]
     return $difference
 }
+
 proc worst_of {difference} {
     return [expr {max(abs([dict get $difference SS]), abs([dict get $difference FF]))}]
 }
+
+# Insert one more stage at the port
 set chain 0
 proc add_delay_stage {} {
     global chain tree_buffer
@@ -107,6 +112,7 @@ proc add_delay_stage {} {
         -buffer_name cfg_clk_delay_$chain -net_name cfg_clk_delay_$chain
 }
 
+# Measure one stage, then add the best count of them
 set before [crossing_difference]
 if {[dict get $before SS] < 0} {
     add_delay_stage
@@ -143,6 +149,7 @@ if {[dict get $before SS] < 0} {
     replace_cell $last $best_cell
     puts "Clock tree: $chain delay stages at the cfg_clk port, the first one $best_cell"
 }
+
 # Hang each SRAM on the clk register tree
 #
 # Every SRAM input has a hold time of 50 ps, which cost five buffers an
@@ -152,6 +159,8 @@ if {[dict get $before SS] < 0} {
 # and output paths have hundreds of ps of setup slack to give.
 estimate_parasitics -placement
 set sram_lead 40.0
+
+# List the ungated nets of the clk tree with their arrival at FF
 set tree_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
@@ -169,7 +178,8 @@ while {[llength $pending]} {
 }
 puts "Clock tree: [llength $tree_nets] ungated nets on the clk tree"
 
-foreach {inst net} $srams {
+# Find each SRAM's target from the flops that drive it
+foreach inst $srams {
     set drivers {}
     set inputs [get_pins -of [get_cells [$inst getName]] -filter "direction==input"]
     foreach pin [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
@@ -186,6 +196,15 @@ foreach {inst net} $srams {
     set target [expr {[tcl::mathfunc::min {*}$drivers] - $sram_lead}]
     lassign [[$inst findITerm clk] getAvgXY] found x y
 
+    # Give the SRAM a buffer of its own at its clock pin
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_sram_[$inst getName]]
+    set sram_net [odb::dbNet_create $block clknet_sram_[$inst getName]]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    [$inst findITerm clk] connect $sram_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+
     # Try the nearest nets first, and step to the next whenever the SRAM
     # comes out later than its target
     set candidates {}
@@ -194,13 +213,6 @@ foreach {inst net} $srams {
         lassign [$driver getLocation] driver_x driver_y
         lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net $arrival]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_sram_[$inst getName]]
-    set sram_net [odb::dbNet_create $block clknet_sram_[$inst getName]]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net
-    [$inst findITerm clk] connect $sram_net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
     set arrival ""
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance tree_net net_arrival
@@ -224,6 +236,7 @@ foreach {inst net} $srams {
 }
 global_connect
 
+# Check the balance once the new cells are legal
 detailed_placement
 set difference [crossing_difference]
 if {[worst_of $difference] > 30} {
@@ -237,6 +250,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup, then hold at the fast corner
+#
+# Both corners are loaded, so setup repair works on SS and hold repair on
+# FF, each against its own Liberty views.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
@@ -252,6 +268,8 @@ if {[catch {detailed_placement -max_displacement {1000 300}} message]} {
 }
 optimize_mirroring
 check_placement -verbose
+
+# Report the stage
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -8,73 +8,85 @@ set dbu [$block getDbUnitsPerMicron]
 # Route
 set drc_report $build_dir/reports/9_route.drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_routing_layers -signal $signal_layers -clock M4-M7
+detailed_route -output_drc $drc_report -verbose 1
 
-# Count the router's markers
-set markers 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-odb::dbIntProperty_create $block route_drc_markers $markers
-puts "Route: $markers DRC markers"
-
-# Check antennas
-#
-# The ASAP7 technology LEF has no antenna rules, so the check has nothing
-# to find and no diodes are inserted.
-check_antennas
-
-# Check the reserved M7 tracks
-#
-# Every third M7 track, at 0.016 um plus multiples of 0.192 um, belongs to
-# the chip's buses. No signal wire or via on M7 may come within 0.048 um of
-# one. A via is judged by its whole outline, which is stricter than its M7
-# enclosure.
-set m7 [[ord::get_db_tech] findLayer M7]
-set period [expr {round(0.192 * $dbu)}]
-set first [expr {round(0.016 * $dbu)}]
-set reach [expr {round(0.048 * $dbu)}]
-set shape [odb::dbShape]
-set m7_shapes 0
-set intruders {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
+# Check the routed design, and keep the database for a look if a check
+# fails
+proc after_routing {body} {
+    global build_dir
+    if {[catch {uplevel 1 $body} message]} {
+        write_db $build_dir/9_route_failed.odb
+        error "$message (routed database kept in $build_dir/9_route_failed.odb)"
     }
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        $wire getShape $index $shape
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL" || ([$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7)} {
-                continue
-            }
-        } elseif {[$shape getTechLayer] ne $m7} {
+}
+after_routing {
+    # Count the router's markers
+    set markers 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    odb::dbIntProperty_create $block route_drc_markers $markers
+    puts "Route: $markers DRC markers"
+
+    # Check antennas
+    #
+    # The ASAP7 technology LEF has no antenna rules, so the check has nothing
+    # to find and no diodes are inserted.
+    check_antennas
+
+    # Check the reserved M7 tracks
+    #
+    # Every third M7 track, at 0.016 um plus multiples of 0.192 um, belongs to
+    # the chip's buses. No signal wire or via on M7 may come within 0.048 um of
+    # one. A via is judged by its whole outline, which is stricter than its M7
+    # enclosure.
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set period [expr {round(0.192 * $dbu)}]
+    set first [expr {round(0.016 * $dbu)}]
+    set reach [expr {round(0.048 * $dbu)}]
+    set shape [odb::dbShape]
+    set m7_shapes 0
+    set intruders {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
             continue
         }
-        incr m7_shapes
-        set low [expr {[$shape xMin] - $reach}]
-        set track [expr {$first + int(ceil(double($low - $first) / $period)) * $period}]
-        if {$track < [$shape xMax] + $reach} {
-            lappend intruders [format "%s at x %.3f um" [$net getName] [expr {double($track) / $dbu}]]
+        for {set index 0} {$index < [$wire count]} {incr index} {
+            $wire getShape $index $shape
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || ([$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7)} {
+                    continue
+                }
+            } elseif {[$shape getTechLayer] ne $m7} {
+                continue
+            }
+            incr m7_shapes
+            set low [expr {[$shape xMin] - $reach}]
+            set track [expr {$first + int(ceil(double($low - $first) / $period)) * $period}]
+            if {$track < [$shape xMax] + $reach} {
+                lappend intruders [format "%s at x %.3f um" [$net getName] [expr {double($track) / $dbu}]]
+            }
         }
     }
-}
-puts "Route: $m7_shapes M7 shapes, [llength $intruders] near a reserved track"
-if {[llength $intruders]} {
-    error "[llength $intruders] M7 shapes reach a reserved track, such as [lindex $intruders 0]"
-}
+    puts "Route: $m7_shapes M7 shapes, [llength $intruders] near a reserved track"
+    if {[llength $intruders]} {
+        error "[llength $intruders] M7 shapes reach a reserved track, such as [lindex $intruders 0]"
+    }
 
-# Fill the rows
-#
-# Only filler cells go in after routing, because decap cells can break the
-# spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-check_supplies
+    # Fill the rows
+    #
+    # Only filler cells go in after routing, because decap cells can break the
+    # spacing to the routed wires.
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    check_placement -verbose
+    global_connect
+    check_supplies
+}
 
 # Keep a database with markers apart from the stage's output
 if {$markers} {

@@ -27,7 +27,7 @@ repair_timing -hold -hold_margin 10
 
 # Legalize the repairs and route their nets again
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.incremental.rpt
 check_placement -verbose
 
@@ -35,4 +35,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -format full_clock_expanded
 write_stage 8_grt
