@@ -31,7 +31,7 @@ $(FLOW_DIR)/8_grt.sha: $(FLOW_DIR)/7_cts.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/groute.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/9_route.sha: $(FLOW_DIR)/8_grt.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/droute.tcl $(back_tcl))
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/droute.tcl flow/route_checks.tcl $(back_tcl))
 
 $(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_route.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl $(back_tcl))

@@ -153,12 +153,14 @@ if {[dict get $before SS] < 0} {
 # Hang each SRAM on the clk register tree
 #
 # Every SRAM input has a hold time of 50 ps, which cost five buffers an
-# input when the SRAMs hung at the leaves. Each SRAM is clocked instead at
-# least 40 ps (at FF) before the earliest flop that drives it, from the
-# ungated net nearest its clock pin that is early enough, because its input
-# and output paths have hundreds of ps of setup slack to give.
+# input when the SRAMs hung at the leaves. Each SRAM is clocked instead 40
+# to 80 ps (at FF) before the earliest flop that drives it, from the
+# nearest ungated net of the clk tree that gives that arrival. Earlier
+# still, the SRAM's output reaches the flops that take it before their
+# hold time ends, and its input paths run out of setup slack.
 estimate_parasitics -placement
 set sram_lead 40.0
+set sram_window 40.0
 
 # List the ungated nets of the clk tree with their arrival at FF
 set tree_nets {}
@@ -206,7 +208,7 @@ foreach inst $srams {
     $buffer setPlacementStatus PLACED
 
     # Try the nearest nets first, and step to the next whenever the SRAM
-    # comes out later than its target
+    # comes out of its window
     set candidates {}
     foreach candidate $tree_nets {
         lassign $candidate tree_net driver arrival
@@ -216,20 +218,20 @@ foreach inst $srams {
     set arrival ""
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance tree_net net_arrival
-        if {$net_arrival > $target} {
+        if {$net_arrival > $target || $net_arrival < $target - $sram_window - 30} {
             continue
         }
         [$buffer findITerm A] connect $tree_net
         estimate_parasitics -placement
         set arrival [insertion_delay [get_pins [$inst getName]/clk] clk FF]
-        if {$arrival <= $target} {
+        if {$arrival <= $target && $arrival >= $target - $sram_window} {
             break
         }
         [$buffer findITerm A] disconnect
         set arrival ""
     }
     if {$arrival eq ""} {
-        error "no clk tree net clocks [$inst getName] $sram_lead ps before its drivers"
+        error "no clk tree net clocks [$inst getName] within $sram_window ps below its target of $target ps"
     }
     puts [format "Clock tree: %s on %s, %.1f ps at FF for a target of %.1f ps, %.1f um away" [$inst getName] \
         [$tree_net getName] $arrival $target [expr {double($distance) / $dbu}]]

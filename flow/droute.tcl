@@ -1,6 +1,7 @@
 # Detailed routing
 
 source flow/back_open.tcl
+source flow/route_checks.tcl
 read_db $build_dir/8_grt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,45 +39,7 @@ after_routing {
     check_antennas
 
     # Check the reserved M7 tracks
-    #
-    # Every third M7 track, at 0.016 um plus multiples of 0.192 um, belongs to
-    # the chip's buses. No signal wire or via on M7 may come within 0.048 um of
-    # one. A via is judged by its whole outline, which is stricter than its M7
-    # enclosure.
-    set m7 [[ord::get_db_tech] findLayer M7]
-    set period [expr {round(0.192 * $dbu)}]
-    set first [expr {round(0.016 * $dbu)}]
-    set reach [expr {round(0.048 * $dbu)}]
-    set shape [odb::dbShape]
-    set m7_shapes 0
-    set intruders {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        for {set index 0} {$index < [$wire count]} {incr index} {
-            $wire getShape $index $shape
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL" || ([$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7)} {
-                    continue
-                }
-            } elseif {[$shape getTechLayer] ne $m7} {
-                continue
-            }
-            incr m7_shapes
-            set low [expr {[$shape xMin] - $reach}]
-            set track [expr {$first + int(ceil(double($low - $first) / $period)) * $period}]
-            if {$track < [$shape xMax] + $reach} {
-                lappend intruders [format "%s at x %.3f um" [$net getName] [expr {double($track) / $dbu}]]
-            }
-        }
-    }
-    puts "Route: $m7_shapes M7 shapes, [llength $intruders] near a reserved track"
-    if {[llength $intruders]} {
-        error "[llength $intruders] M7 shapes reach a reserved track, such as [lindex $intruders 0]"
-    }
+    check_reserved_tracks
 
     # Fill the rows
     #
