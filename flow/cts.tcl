@@ -155,7 +155,8 @@ if {[dict get $before SS] < 0} {
 # Every SRAM input has a hold time of 50 ps, which cost five buffers an
 # input when the SRAMs hung at the leaves. Each SRAM is clocked instead 40
 # to 80 ps (at FF) before the earliest flop that drives it, from the
-# nearest ungated net of the clk tree that gives that arrival. Earlier
+# ungated net of the clk tree nearest its clock pin that gives that
+# arrival. Earlier
 # still, the SRAM's output reaches the flops that take it before their
 # hold time ends, and its input paths run out of setup slack.
 estimate_parasitics -placement
@@ -198,37 +199,51 @@ foreach inst $srams {
     set target [expr {[tcl::mathfunc::min {*}$drivers] - $sram_lead}]
     lassign [[$inst findITerm clk] getAvgXY] found x y
 
-    # Give the SRAM a buffer of its own at its clock pin
+    # Give the SRAM a buffer of its own, moved beside each net's driver in
+    # turn, so that the SRAM comes a nearly fixed delay after the net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_sram_[$inst getName]]
     set sram_net [odb::dbNet_create $block clknet_sram_[$inst getName]]
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
     [$inst findITerm clk] connect $sram_net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
 
-    # Try the nearest nets first, and step to the next whenever the SRAM
-    # comes out of its window
+    # Take the nearest net whose arrival plus that delay falls in the
+    # window, and learn the delay again from each try
     set candidates {}
     foreach candidate $tree_nets {
-        lassign $candidate tree_net driver arrival
+        lassign $candidate tree_net driver net_arrival
         lassign [$driver getLocation] driver_x driver_y
-        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net $arrival]
+        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net $driver $net_arrival]
     }
+    set candidates [lsort -real -index 0 $candidates]
+    set offset 30.0
     set arrival ""
-    foreach candidate [lsort -real -index 0 $candidates] {
-        lassign $candidate distance tree_net net_arrival
-        if {$net_arrival > $target || $net_arrival < $target - $sram_window - 30} {
-            continue
+    for {set attempt 0} {$attempt < 6 && $arrival eq ""} {incr attempt} {
+        set chosen ""
+        foreach candidate $candidates {
+            lassign $candidate distance tree_net driver net_arrival
+            set expected [expr {$net_arrival + $offset}]
+            if {$expected <= $target && $expected >= $target - $sram_window} {
+                set chosen $candidate
+                break
+            }
         }
+        if {$chosen eq ""} {
+            break
+        }
+        set candidates [lsearch -all -inline -not -exact $candidates $chosen]
+        lassign $chosen distance tree_net driver net_arrival
+        lassign [$driver getLocation] driver_x driver_y
+        $buffer setLocation $driver_x $driver_y
         [$buffer findITerm A] connect $tree_net
         estimate_parasitics -placement
         set arrival [insertion_delay [get_pins [$inst getName]/clk] clk FF]
-        if {$arrival <= $target && $arrival >= $target - $sram_window} {
-            break
+        set offset [expr {$arrival - $net_arrival}]
+        if {$arrival > $target || $arrival < $target - $sram_window} {
+            [$buffer findITerm A] disconnect
+            set arrival ""
         }
-        [$buffer findITerm A] disconnect
-        set arrival ""
     }
     if {$arrival eq ""} {
         error "no clk tree net clocks [$inst getName] within $sram_window ps below its target of $target ps"
