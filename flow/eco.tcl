@@ -1,39 +1,59 @@
 # Timing ECO on the routed database
+#
+# The clock trees were balanced and hold was repaired on wires estimated
+# from placement. This stage times the routed wires as sign-off does, at
+# SS, TT and FF, mends what the estimates left (reset port buffers, clock
+# pin slew, port registers far from the clock mean, signal slew, setup and
+# hold), and routes the block again from its global routes.
 
 source flow/back_open.tcl
-read_db $build_dir/10_final.odb
-read_corners
+read_db $build_dir/9_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Load the three corners, with the SRAMs' typical views in each
+#
+# TT is loaded for the clock pin slew, whose limit is set at TT.
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+    foreach lib [concat [cell_libs $corner $flow_vts] [macro_libs]] {
+        read_liberty -corner $corner $lib
+    }
+}
 read_built_constraints
 set_wires
-set block [ord::get_db_block]
 
-# Time the routed wires
-puts "ECO: parasitics [load_parasitics]"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Record each cell's master and each net's pins
+# Time the routed wires through a SPEF file read for each corner
 #
-# Nets whose pins change or move lose their wires and are routed again,
-# and every other wire stays as it is.
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-    }]
+# One read_spef without a corner left hold at FF 7 ps worse than sign-off
+# on the r3 database.
+proc eco_parasitics {} {
+    global platform_dir build_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $build_dir/reports/eco.[pid].spef
+    write_spef $spef
+    foreach corner {SS TT FF} {
+        read_spef -corner $corner $spef
+    }
+    file delete $spef
 }
-remove_fillers
+eco_parasitics
+
+proc eco_summary {when} {
+    puts "ECO: timing $when"
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+}
+eco_summary before
+
+# Record each cell's master, so that only new and resized cells move
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set pins_before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+global_route -start_incremental
 
 # Buffer the reset inputs at their pins
 #
@@ -42,16 +62,157 @@ foreach net [$block getNets] {
 foreach port {rst_n cfg_rst_n} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L \
-        -location [list [expr {double([$box xCenter]) / [$block getDbUnitsPerMicron]}] \
-                        [expr {double([$box yMin]) / [$block getDbUnitsPerMicron] - 1.5}]] \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMin]) / $dbu - 1.5}]] \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
-# Repair slew, then setup at SS and hold at FF on the extracted wires
-global_route -start_incremental
+# Sharpen clock pins with slow edges
+#
+# The clock pin slew limit is 60 ps at TT. A leaf net of a gated branch
+# spread its flops over 76 um and reached 104 ps. The sinks far from the
+# driver are grouped, and each group gets a tree buffer at its centre.
+# Slew is read at the worst of the three corners, which is at most a few
+# ps above TT on these wire-bound nets, against 55 ps.
+set clock_slew_bound 55.0
+set clock_buffer BUFx12_ASAP7_75t_SL
+proc location_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+set slow_nets {}
+foreach clock {clk cfg_clk} {
+    dict for {name pin} [dict get [clock_sinks $clock] flops] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $clock_slew_bound} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set slow_nets [$net getName] $net
+            puts [format "ECO: clock pin %s at %.1f ps" $name $slew]
+        }
+    }
+}
+set split 0
+dict for {name net} $slow_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    lassign [location_of $driver] driver_x driver_y
+    set far [lmap iterm $loads {
+        lassign [location_of $iterm] x y
+        expr {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu ? $iterm : [continue]}
+    }]
+
+    # Group the far sinks around the one farthest from the driver
+    while {[llength $far]} {
+        set seed [lindex [lsort -integer -decreasing -index 0 [lmap iterm $far {
+            lassign [location_of $iterm] x y
+            list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+        }]] 0 1]
+        lassign [location_of $seed] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            lassign [location_of $iterm] x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 20 * $dbu} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [location_of $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $group]
+        incr split
+        set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        insert_buffer -load_pins $pins -buffer_cell $clock_buffer \
+            -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+            -buffer_name eco_clkbuf_$split -net_name eco_clknet_$split
+        puts [format "ECO: %d clock pins of %s on a new buffer at (%.1f, %.1f) um" $count $name \
+            [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    }
+}
+puts "ECO: $split clock buffers for [dict size $slow_nets] nets with slow clock pins"
+
+# Bring port registers nearer the clock mean
+#
+# Sign-off allows the registers on port paths 5% of the period (47 ps) from
+# the mean arrival of their clock at every corner. A register that is more
+# than 44 ps late moves to the input net of its leaf buffer, one stage
+# earlier; one that is as early gets a buffer of its own. A first try at
+# 36 ps moved 57 read data registers onto one net, which then drove 63
+# loads, so at most two registers join any net.
+set port_bound 44.0
+set joined {}
+foreach clock {clk cfg_clk} {
+    set all_pins [dict values [dict get [clock_sinks $clock] flops]]
+    foreach corner {SS TT FF} {
+        lassign [insertion_summary $all_pins $clock $corner] least mean($corner) most
+    }
+    foreach pin [port_registers $clock] {
+        set offsets {}
+        foreach corner {SS TT FF} {
+            set delay [insertion_delay $pin $clock $corner]
+            if {$delay eq ""} {
+                error "$clock does not reach [get_full_name $pin] at $corner"
+            }
+            lappend offsets [expr {$delay - $mean($corner)}]
+        }
+        set late [tcl::mathfunc::max {*}$offsets]
+        set early [tcl::mathfunc::min {*}$offsets]
+        set name [get_full_name $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$late > $port_bound} {
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            set driver_inst [$driver getInst]
+            if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+                puts [format "ECO: port register %s is %.1f ps late behind %s, left as it is" $name $late \
+                    [[$driver_inst getMaster] getName]]
+                continue
+            }
+            set upper [[$driver_inst findITerm A] getNet]
+            if {[dict exists $joined [$upper getName]] && [dict get $joined [$upper getName]] >= 2} {
+                puts [format "ECO: port register %s is %.1f ps late, and %s has taken two already" $name $late \
+                    [$upper getName]]
+                continue
+            }
+            dict incr joined [$upper getName]
+            $iterm disconnect
+            $iterm connect $upper
+            puts [format "ECO: port register %s %.1f ps late, moved from %s to %s" $name $late \
+                [$net getName] [$upper getName]]
+        } elseif {$early < -$port_bound} {
+            set inst [$iterm getInst]
+            insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_SL \
+                -location [lmap value [$inst getLocation] { expr {double($value) / $dbu} }] \
+                -buffer_name eco_portbuf_[$inst getId] -net_name eco_portnet_[$inst getId]
+            puts [format "ECO: port register %s %.1f ps early, given a buffer" $name $early]
+        }
+    }
+}
+
+# Repair slew, setup at SS and hold at FF
+#
+# New nets have no wires yet and are timed without them (EST-0027). The
+# margins cover the change in timing when the block is routed again.
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 8
 
 # Legalize only new and resized cells
 set locked {}
@@ -63,53 +224,42 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco.congestion.rpt
+eco_summary "before routing, new nets without wires"
 
-# Take the wires off every net whose pins changed
-set changed 0
+# Route the whole block again from its global routes
+#
+# Routing only the changed nets beside the kept wires, on the r3 database,
+# reached 1.17 million violations within a third of the first pass. Every
+# wire is taken off instead, and the global routes, which hold every net's
+# guide, lead the router again.
+set destroyed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/11_eco.congestion.rpt
-
-# Route the changed nets
-set drc_report $build_dir/reports/11_eco.drc.rpt
+puts "ECO: wires of $destroyed nets taken off"
+set drc_report $build_dir/reports/9_eco.drc.rpt
 file delete $drc_report
-set_thread_count 8
+set_routing_layers -signal $signal_layers -clock M4-M7
 detailed_route -output_drc $drc_report -verbose 1
 set markers [route_markers $drc_report]
+set property [odb::dbIntProperty_find $block route_drc_markers]
+if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block route_drc_markers $markers
+} else {
+    $property setValue $markers
+}
 puts "ECO: $markers DRC markers"
 if {$markers} {
-    write_db $build_dir/11_eco_drc.odb
-    error "the ECO route left $markers DRC markers, see $drc_report"
+    write_db $build_dir/9_eco_drc.odb
+    error "the ECO route left $markers DRC markers, see $drc_report and $build_dir/9_eco_drc.odb"
 }
-
-# Fill, check and write the database and DEF
-source flow/route_checks.tcl
-check_reserved_tracks
-filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-check_placement -verbose
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-    }
-}
-global_connect
-check_supplies
-write_def $build_dir/11_eco.def
-write_stage 11_eco
+write_stage 9_eco

@@ -2,14 +2,16 @@ include = "signoff/bevp.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
-# The logic checks can be run on an earlier stage with -D database=...
+# The logic checks can be run on an earlier stage with -D database=..., and
+# a whole run on another build with -D stream=... as well
 [vars]
 database = "build/flow/10_final.odb"
+stream = "build/flow/10_final.gds"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$database"
-gds = "build/flow/10_final.gds"
+gds = "$stream"
 
 [[mode]]
 name = "func"
