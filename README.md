@@ -7,43 +7,44 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-The design is **not signed off**. The RTL is frozen, and the first pass
-through clock tree, routing, GDS and the whole sign-off run (r3) gives
-SIGNOFF FAIL: 24 checks pass, including DRC, LVS, equivalence, crossings,
-gate-level simulation and routing, and four fail (slack, clocks, electrical
-and IR drop). Every miss stands in `signoff/pending` with its figure and
+The design is **not signed off**. The RTL is frozen. The flow now ends in a
+timing ECO on the routed database, and its first run (r5) gives SIGNOFF
+FAIL: 24 checks pass, including DRC, LVS, equivalence, crossings, gate-level
+simulation, routing and now the clock tree's port skew and pin slew, while
+setup at SS (-110 ps), hold (-8 ps at one or two scan-in pins), signal slew
+and IR drop fail. Every miss stands in `signoff/pending` with its figure and
 cause, and the run's main figures are recorded in `runs/signoff.csv`.
 
-![Routed layout of run r3: registers by unit, unnamed logic grey](runs/r3_layout.png)
+![Routed layout of run r5: registers by unit, unnamed logic grey](runs/r5_layout.png)
 
 ## Targets and measured results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, every run | pass | 11 of 11 pass | 4151314, `make bench`; cc35525, r3 sign-off |
-| warm throughput | at least 1.0 sample per cycle | 1.0 | cc35525, r3 sign-off (workload) |
-| coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | cc35525, r3 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; cc35525, r3 sign-off |
+| bench, every run | pass | 11 of 11 pass | 4151314, `make bench`; 0e59d41, r5 sign-off |
+| warm throughput | at least 1.0 sample per cycle | 1.0 | 0e59d41, r5 sign-off (workload) |
+| coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | 0e59d41, r5 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; 0e59d41, r5 sign-off |
 | four-state reset check | no unknown control output | pass | cc35525, r3 |
-| gate-level simulation | bench passes on both netlists | 22 of 22 | cc35525, r3 sign-off |
-| equivalence, RTL match | proved | pass (1,523 of 30,978 points by 20,000 random cycles) | cc35525, r3 sign-off |
-| setup at SS, 943 ps | WNS 0 | -417 ps, 88 endpoints, TNS -3.19 ns | cc35525, r3 sign-off |
-| setup at TT | WNS 0 | -119 ps, 2 endpoints | cc35525, r3 sign-off |
-| hold at FF, both modes | WNS 0 | -8.2 ps, 34 endpoints | cc35525, r3 sign-off |
-| port registers from the clk mean | within 47 ps | 66 ps at SS (1 of 559 registers over) | cc35525, r3 sign-off |
-| clock pin slew at TT | at most 60 ps | 104 ps (15 pins over) | cc35525, r3 sign-off |
-| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF | 1.2 ps at SS, 1.4 ps at FF | cc35525, r3 clock report |
-| signal slew | Liberty's 320 ps | 370 ps (19 to 30 pins over) | cc35525, r3 sign-off |
-| static IR drop | 2% per rail | VDD 2.72%, VSS 2.89% at 100.3 mW | cc35525, r3 sign-off |
-| power, workload at TT | plan 100 mW | 100.3 mW, 48.6 mW of it in the SRAMs (estimate) | cc35525, r3 sign-off |
-| routing | no overflow, no DRC | global overflow 0, 0 router markers, DRC and LVS pass | cc35525, r3 |
-| M7 reservation | no block metal on every third M7 track | 5,000 M7 shapes, none on a reserved track | cc35525, r3 final check |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | 0e59d41, r5 sign-off |
+| equivalence, RTL match | proved | pass (1,524 of 30,978 points by 20,000 random cycles) | 0e59d41, r5 sign-off |
+| setup at SS, 943 ps | WNS 0 | -110 ps, 201 endpoints, TNS -4.70 ns | 0e59d41, r5 sign-off |
+| setup at TT | WNS 0 | +115 ps | 0e59d41, r5 sign-off |
+| hold, both modes | WNS 0 at every corner | -8.2 ps at SS, -7.9 ps at FF, one or two scan-in pins | 0e59d41, r5 sign-off |
+| port registers from the clk mean | within 47 ps | 41.6 ps at SS, 38.5 ps at TT, 37.6 ps at FF | 0e59d41, r5 sign-off |
+| clock pin slew at TT | at most 60 ps | 52.9 ps | 0e59d41, r5 sign-off |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF | 0.3 ps at SS, 0.5 ps at FF | 0e59d41, r5 clock report |
+| signal slew | Liberty's 320 ps | 372 ps (17 to 39 pins over) | 0e59d41, r5 sign-off |
+| static IR drop | 2% per rail | VDD 2.71%, VSS 2.89% at 100.5 mW | 0e59d41, r5 sign-off |
+| power, workload at TT | plan 100 mW | 100.5 mW, 48.6 mW of it in the SRAMs (estimate) | 0e59d41, r5 sign-off |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO, DRC and LVS pass | 0e59d41, r5 |
+| M7 reservation | no block metal on every third M7 track | 4,961 M7 shapes, none on a reserved track | 0e59d41, r5 final check |
 | synthesized cells | about 44,000 (plan) | 99,052 | cc35525, r3 sign-off |
-| placed cells | about 50,000 (plan) | 121,086 after routing, 116,584 after the clock tree | cc35525, r3 |
+| placed cells | about 50,000 (plan) | 121,668 after the ECO, 116,584 after the clock tree | 0e59d41, r5; cc35525, r3 |
 | starting utilization | 52% in a 3:2 outline | 51.9%, core 257.90 x 172.26 um | a7c09d2, r3 |
-| SLVT share | at most 35% of cells | 7.4% | cc35525, r3 final check |
+| SLVT share | at most 35% of cells | 7.8% | 0e59d41, r5 final check |
 | scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch, flush passes | cc35525, r3 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (24 pass, 4 fail: slack, clocks, electrical, ir) | cc35525, r3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass, slack, electrical and ir miss, and clocks and record failed only on rows of `signoff/pending` and `runs/signoff.csv` that were then brought up to date | 0e59d41, r5 |
 
 Figures that depend on the SRAMs rest on their typical-only Liberty views
 and are estimates. The cell counts are about twice the plan's estimate,
@@ -84,7 +85,7 @@ cc35525 in run r3 unless named otherwise:
 | `make place` | synthesis, floorplan, power grid, scan flop replacement and placement, each stage redone only when the content of its inputs changes |
 | `make report` | timing reports of the placed design at SS and FF in both modes |
 | `make scan scan_flush` | scan stitching and the flush simulation of every chain |
-| `make cts groute droute finish gds` | clock trees, global route with repair, detailed route, the final database with fill and its DEF, and the GDS |
+| `make cts groute droute eco finish gds` | clock trees, global route with repair, detailed route, the timing ECO on the routed wires with a second detailed route, the final database with fill and its DEF, and the GDS |
 | `make views` | the hand-off views (`doc/handoff.rst`) |
 | `make signoff` | everything above from a clean checkout, the project's own checks (scan flush, four-state reset, floorplan and final targets, clock report), then the whole sign-off run |
 
@@ -94,9 +95,11 @@ pinned to seven cores, and 23 min 54 s from a clean clone of 61f034f with
 every core free, with the function checks beside synthesis and placement.
 Placement alone took 799 s and 1,089 s in those two runs, which is most of
 the spread.
-The back end after placement takes about three hours and is not part of CI:
-the tree 30 min, global route 45 min and detailed route 57 min, the sign-off
-run 23 min.
+The back end after placement takes about four and a half hours and is not
+part of CI: the tree 30 min, global route 45 min, detailed route 57 min, the
+ECO 79 min, the GDS 15 min and the sign-off run 25 min. Detailed route and the
+ECO each take up to 39 GB, so nothing large can run beside them on a 48 GB
+machine.
 
 ## Tools
 
