@@ -16,6 +16,7 @@ r3   a7c09d2   5_place      +0.2      0          not read      not run  n/a   no
 r3   a7c09d2   7_cts        -25.9     -1,395     +5.2 (FF)     not run  n/a   116,584   14,769 cells
 r3   c0c3c65   8_grt        -139.5    -1,144     +3.1 (FF)     0        n/a   121,086   15,123 cells
 r3   cc35525   10_final     -416.9    -3,189     -8.2 (FF)     0        0     121,086   15,123 cells
+r4   c765763   10_final     -416.9    -3,189     -8.2 (FF)     0        0     121,086   15,123 cells
 r5   0e59d41   9_eco        -110.2    -4,695     -8.2 (SS)     not read 0     121,668   15,172 cells
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
@@ -34,6 +35,9 @@ Records
   and the whole sign-off run, with its misses and what they call for. The
   10_final row gives sign-off's figures on extracted wires, the rows before
   it the flow's estimates.
+- ``r4_clean_make_signoff.rst``: ``make signoff`` from a clean clone of
+  c765763, resumed once after the kernel ended its detailed route, which
+  repeats r3 exactly.
 - ``r5_eco.rst``: the timing ECO on the routed database of r3, which closed
   port skew, clock pin slew, setup at TT and the reset port buffers, and
   left setup at SS to its own clones. Its row gives sign-off's figures after

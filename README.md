@@ -14,6 +14,11 @@ simulation, routing and now the clock tree's port skew and pin slew, while
 setup at SS (-110 ps), hold (-8 ps at one or two scan-in pins), signal slew
 and IR drop fail. Every miss stands in `signoff/pending` with its figure and
 cause, and the run's main figures are recorded in `runs/signoff.csv`.
+`make signoff` from a clean clone of c765763 (r4, before the ECO stage)
+produced the GDS, the project's own checks and the whole sign-off report, and
+repeated the figures of r3 exactly; it had to be started a second time after
+the kernel ended its detailed route for lack of memory. `make signoff` at the
+present commit, with the ECO, has not run as one command.
 
 ![Routed layout of run r5: registers by unit, unnamed logic grey](runs/r5_layout.png)
 
