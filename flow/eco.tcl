@@ -206,13 +206,93 @@ foreach clock {clk cfg_clk} {
     }
 }
 
+# Break long signal wires whose far pins have slow edges
+#
+# repair_design judges a net's slew at its driver. In r5 a BUFx16f at
+# (147, 121) um drove seven loads 80 to 90 um away at (222 to 234, 149 to
+# 153) um: 21 ps at the driver and 366 ps at the far pins, against sign-off's
+# 320 ps, which was left from r3 on. Each input pin is read here, and a net
+# with a pin over 280 ps (40 ps below the limit, for the change that routing
+# again brings) gets a buffer for its far loads: at their centre if they
+# lie within 40 um of the driver, else half way, as a repeater.
+set signal_slew_bound 280.0
+set signal_buffer BUFx4f_ASAP7_75t_SL
+set slow_signal_nets {}
+foreach pin [get_pins -filter "direction==input" */*] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $signal_slew_bound} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm isClocked]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set slow_signal_nets [$net getName] $net
+        puts [format "ECO: signal pin %s at %.1f ps" [get_full_name $pin] $slew]
+    }
+}
+set repeaters 0
+dict for {name net} $slow_signal_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "ECO: net $name has no driving cell, left as it is"
+        continue
+    }
+    lassign [location_of $driver] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [location_of $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu} {
+                lappend far $iterm
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+    }
+    if {![llength $far]} {
+        puts "ECO: net $name has no load beyond 15 um, left to repair_design"
+        continue
+    }
+    set centre_x [expr {double($sum_x) / [llength $far]}]
+    set centre_y [expr {double($sum_y) / [llength $far]}]
+    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
+    if {$distance > 40} {
+        set centre_x [expr {($centre_x + $driver_x) / 2.0}]
+        set centre_y [expr {($centre_y + $driver_y) / 2.0}]
+    }
+    incr repeaters
+    set pins [lmap iterm $far { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -load_pins $pins -buffer_cell $signal_buffer \
+        -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
+        -buffer_name eco_repeater_$repeaters -net_name eco_repeated_$repeaters
+    puts [format "ECO: %d far loads of %s, %.0f um from the driver, on a buffer at (%.1f, %.1f) um" \
+        [llength $far] $name $distance [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+}
+puts "ECO: $repeaters buffers on [dict size $slow_signal_nets] nets with slow signal pins"
+
 # Repair slew, setup at SS and hold at FF
 #
-# New nets have no wires yet and are timed without them (EST-0027). The
-# margins cover the change in timing when the block is routed again.
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8
+# New nets have no wires yet and are timed without them (EST-0027). In r5
+# setup repair cloned 16 drivers and split their loads, and the routed
+# clones' input nets then carried up to 46 fF: setup at SS went from +10 ps
+# in this view to -110 ps at sign-off. Setup is therefore repaired by
+# sizing, threshold voltage and pin swaps only, which leave every net and
+# its routed parasitics as they are.
+#
+# Routing the block again moves slack by itself: in r5 a scan-in hold path
+# with no new cell on it went from at least +8 ps in this view to -7.9 ps
+# at sign-off, at every corner. Setup and hold are repaired with 20 ps of
+# margin, which covers that change of 16 ps. The slew margin of 10% keeps
+# drivers 32 ps under the limit for the same reason.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -hold -hold_margin 20
 
 # Legalize only new and resized cells
 set locked {}
