@@ -16,14 +16,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The offset counts from the core edge at 1.08 um to the first strap's
 # centre at 1.232 um, the free track six periods of 0.192 um above the one
 # at 0.080 um, and the pitch is 28 periods.
+#
+# M5 straps stand 2.7 um apart so that a rail that ends at a macro halo
+# reaches a strap within 2.7 um. At 5.4 um the clock buffers beside the
+# SRAM banks hung on up to 4 um of bare rail.
+#
+# Each M8 and M9 pair starts with VSS. The pitches of 20.64 um (nine pairs
+# on M8) and 20.88 um (thirteen on M9) bring the last pair to about 2 um
+# inside the top and east core edges, as the first pair is at the bottom
+# and west ones. With 21.6 um the last VSS strap stood 18 to 19 um short
+# of those edges.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset 0.152
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.64 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.88 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
