@@ -510,14 +510,17 @@ above the banks. Scan pins are on the south edge.
 
 Every third M7 track (x = 0.016 + 0.192 k um from the die origin) is reserved
 for the chip's buses, so the chip's M7 grid must line up with it. The grid is
-M1 and M2 rails, straps that reach the macros' M4 supply pins, and an M8 and
-M9 mesh (1.6 um straps at a 21.6 um pitch), with the supply pins on M9. The
-first power figure of the workload is 100.3 mW at TT (run r3, 48.6 mW of it
-in the SRAMs, an estimate), close to the plan's 100 mW. At that power the
-static drop is 2.72% on VDD and 2.89% on VSS, over the 2% limit, but only at
-a cluster of clock delay buffers and along the north-east edge; the mean
-drop is under 0.9%. The straps are sized again once the clock tree no
-longer stacks its delay buffers in one place.
+M1 and M2 rails, M5 straps at a 2.7 um pitch in the core and at 5.4 um over
+the macros, where they reach the M4 supply pins, M6 and M7 straps, and an M8 and M9 mesh of 1.6 um straps at
+20.64 um (M8) and 20.88 um (M9), with the supply pins on M9. The first power
+figure of the workload was 100.3 mW at TT (run r3, 48.6 mW of it in the
+SRAMs, an estimate), close to the plan's 100 mW. The first grid (M5 at
+5.4 um, M8 and M9 at 21.6 um) then dropped 2.72% on VDD and 2.89% on VSS,
+over the 2% limit, at a cluster of clock buffers beside the halo of bank2,
+where the core grid had no M5 strap, and along the north-east edge, beyond
+the last M8 and M9 straps. The pitches above were sized from that figure:
+laid on a copy of the r6 final database (101.4 mW), they give 1.53% on VDD
+and 1.65% on VSS (r7, an estimate). No routed run has used them yet.
 
 Verification
 ------------

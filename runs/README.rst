@@ -18,6 +18,10 @@ r3   c0c3c65   8_grt        -139.5    -1,144     +3.1 (FF)     0        n/a   12
 r3   cc35525   10_final     -416.9    -3,189     -8.2 (FF)     0        0     121,086   15,123 cells
 r4   c765763   10_final     -416.9    -3,189     -8.2 (FF)     0        0     121,086   15,123 cells
 r5   0e59d41   9_eco        -110.2    -4,695     -8.2 (SS)     not read 0     121,668   15,172 cells
+r6   fcf3629   9_eco        -208.9    -1,942     +9.4 (FF)     not read 0     128,445   15,672 cells
+r7   635f945   5_place      +0.2      0          not read      not run  n/a   not read  core 44,427
+r7   635f945   7_cts        -25.9     -1,396     +6.5          not run  n/a   not read  not read
+r7   635f945   8_grt        not read  not read   not read      0        n/a   not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 \* synthesized count; the placed count was not recorded. \** Liberty area of the
@@ -43,3 +47,10 @@ Records
   left setup at SS to its own clones. Its row gives sign-off's figures after
   the final stage. The incremental global route of the ECO wrote no
   congestion report, so its overflow was not read.
+- ``r6_eco.rst``: the second ECO on the same routed database, with setup
+  repaired by sizing only and 20 ps margins. Hold met at every corner and
+  the signal slew misses fell to one pin; setup at SS missed by 209 ps on
+  input paths behind its own hold buffers, timed without wires.
+- ``r7_grid.rst``: the resized power grid, run through placement, the clock
+  tree and the global route (its repair was not finished), and judged for
+  IR drop on a copy of the r6 final database.

@@ -7,49 +7,55 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-The design is **not signed off**. The RTL is frozen. The flow now ends in a
-timing ECO on the routed database, and its first run (r5) gives SIGNOFF
-FAIL: 24 checks pass, including DRC, LVS, equivalence, crossings, gate-level
-simulation, routing and now the clock tree's port skew and pin slew, while
-setup at SS (-110 ps), hold (-8 ps at one or two scan-in pins), signal slew
-and IR drop fail. Every miss stands in `signoff/pending` with its figure and
-cause, and the run's main figures are recorded in `runs/signoff.csv`.
-`make signoff` from a clean clone of c765763 (r4, before the ECO stage)
-produced the GDS, the project's own checks and the whole sign-off report, and
-repeated the figures of r3 exactly; it had to be started a second time after
-the kernel ended its detailed route for lack of memory. `make signoff` at the
-present commit, with the ECO, has not run as one command.
+The design is **not signed off**. The RTL is frozen. The flow ends in a
+timing ECO on the routed database. Its second run (r6, at fcf3629) gives
+SIGNOFF FAIL: 24 checks pass, including DRC, LVS, routing, equivalence,
+crossings and gate-level simulation, and hold now passes in both modes at
+every corner. Setup at SS misses by 209 ps on 50 endpoints, 30 of them input
+paths behind the ECO's own hold buffers; one clock pin (66 ps at TT) and one
+signal pin (327 ps) are over their slew limits; and IR drop is 2.73% and
+2.93% on the first grid. Every miss stands in `signoff/pending` with its
+figure and cause, and `runs/signoff.csv` holds the r6 figures.
 
-![Routed layout of run r5: registers by unit, unnamed logic grey](runs/r5_layout.png)
+The power grid has since been resized (`flow/pdn.tcl` at 635f945, r7): laid on a copy
+of the r6 final database it drops 1.53% on VDD and 1.65% on VSS, and the
+flow with it has run through placement, the clock tree and the global route
+(no overflow), but not through detailed route or sign-off. `make signoff`
+from a clean clone of c765763 (r4, before the ECO stage) produced the GDS,
+the project's own checks and the whole sign-off report; `make signoff` at
+the present commit, with the ECO and the new grid, has not run as one
+command, and takes about five hours.
+
+![Routed layout of run r6: registers by unit, unnamed logic grey](runs/r6_layout.png)
 
 ## Targets and measured results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, every run | pass | 11 of 11 pass | 4151314, `make bench`; 0e59d41, r5 sign-off |
-| warm throughput | at least 1.0 sample per cycle | 1.0 | 0e59d41, r5 sign-off (workload) |
-| coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | 0e59d41, r5 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; 0e59d41, r5 sign-off |
+| bench, every run | pass | 11 of 11 pass | 4151314, `make bench`; fcf3629, r6 sign-off |
+| warm throughput | at least 1.0 sample per cycle | 1.0 | fcf3629, r6 sign-off (workload) |
+| coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | fcf3629, r6 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; fcf3629, r6 sign-off |
 | four-state reset check | no unknown control output | pass | cc35525, r3 |
-| gate-level simulation | bench passes on both netlists | 22 of 22 | 0e59d41, r5 sign-off |
-| equivalence, RTL match | proved | pass (1,524 of 30,978 points by 20,000 random cycles) | 0e59d41, r5 sign-off |
-| setup at SS, 943 ps | WNS 0 | -110 ps, 201 endpoints, TNS -4.70 ns | 0e59d41, r5 sign-off |
-| setup at TT | WNS 0 | +115 ps | 0e59d41, r5 sign-off |
-| hold, both modes | WNS 0 at every corner | -8.2 ps at SS, -7.9 ps at FF, one or two scan-in pins | 0e59d41, r5 sign-off |
-| port registers from the clk mean | within 47 ps | 41.6 ps at SS, 38.5 ps at TT, 37.6 ps at FF | 0e59d41, r5 sign-off |
-| clock pin slew at TT | at most 60 ps | 52.9 ps | 0e59d41, r5 sign-off |
-| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF | 0.3 ps at SS, 0.5 ps at FF | 0e59d41, r5 clock report |
-| signal slew | Liberty's 320 ps | 372 ps (17 to 39 pins over) | 0e59d41, r5 sign-off |
-| static IR drop | 2% per rail | VDD 2.71%, VSS 2.89% at 100.5 mW | 0e59d41, r5 sign-off |
-| power, workload at TT | plan 100 mW | 100.5 mW, 48.6 mW of it in the SRAMs (estimate) | 0e59d41, r5 sign-off |
-| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO, DRC and LVS pass | 0e59d41, r5 |
-| M7 reservation | no block metal on every third M7 track | 4,961 M7 shapes, none on a reserved track | 0e59d41, r5 final check |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | fcf3629, r6 sign-off |
+| equivalence, RTL match | proved | pass (1,527 of 30,978 points by 20,000 random cycles, not a full proof) | fcf3629, r6 sign-off |
+| setup at SS, 943 ps | WNS 0 | -209 ps, 50 endpoints, TNS -1.94 ns (30 of them on `m_axi_rdata` paths behind the ECO's hold buffers) | fcf3629, r6 sign-off |
+| setup at TT | WNS 0 | +18.1 ps | fcf3629, r6 sign-off |
+| hold, both modes | WNS 0 at every corner | met: +22.4 ps at SS, +21.1 ps at TT, +9.4 ps at FF | fcf3629, r6 sign-off |
+| port registers from the clk mean | within 47 ps | pass; 45.5 ps at SS in the clock report | fcf3629, r6 sign-off and clock report |
+| clock pin slew at TT | at most 60 ps | 66.0 ps at one pin, `u_fill.m_axi_arvalid_reg/CLK` | fcf3629, r6 sign-off |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF | 1.7 ps at SS, 0.1 ps at FF | fcf3629, r6 clock report |
+| signal slew | Liberty's 320 ps | 326.7 ps at one pin | fcf3629, r6 sign-off |
+| static IR drop | 2% per rail | VDD 2.73%, VSS 2.93% at 101.4 mW (estimate, first grid); the resized grid on a copy of the r6 cells: VDD 1.53%, VSS 1.65% (estimate, not routed) | fcf3629, r6 sign-off; 635f945, r7 |
+| power, workload at TT | plan 100 mW | 101.4 mW (estimate: the SRAMs have typical views only) | fcf3629, r6 sign-off |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO, DRC and LVS pass | fcf3629, r6 |
+| M7 reservation | no block metal on every third M7 track | 5,454 M7 shapes, none on a reserved track | fcf3629, r6 final check |
 | synthesized cells | about 44,000 (plan) | 99,052 | cc35525, r3 sign-off |
-| placed cells | about 50,000 (plan) | 121,668 after the ECO, 116,584 after the clock tree | 0e59d41, r5; cc35525, r3 |
+| placed cells | about 50,000 (plan) | 128,445 after the ECO (7,039 of them its hold buffers), 116,584 after the clock tree | fcf3629, r6; cc35525, r3 |
 | starting utilization | 52% in a 3:2 outline | 51.9%, core 257.90 x 172.26 um | a7c09d2, r3 |
-| SLVT share | at most 35% of cells | 7.8% | 0e59d41, r5 final check |
+| SLVT share | at most 35% of cells | 8.0% | fcf3629, r6 final check |
 | scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch, flush passes | cc35525, r3 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass, slack, electrical and ir miss, and clocks and record failed only on rows of `signoff/pending` and `runs/signoff.csv` that were then brought up to date | 0e59d41, r5 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, then SIGNOFF OPEN with `signoff/pending` brought up to date: 24 pass; slack, clocks, electrical and ir open (setup at SS, one clock pin slew, one signal slew, IR drop) | fcf3629, r6 and its `--record` run |
 
 Figures that depend on the SRAMs rest on their typical-only Liberty views
 and are estimates. The cell counts are about twice the plan's estimate,
