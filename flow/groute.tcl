@@ -30,14 +30,19 @@ odb::dbIntProperty_create $block global_route_overflow 0
 # Repair with global-route parasitics
 #
 # Setup keeps a guard band of the estimates' spread against extracted
-# wires, 22 ps at the 90th percentile (run r8). Hold is repaired here
-# first, on the global routes of the finished tree, with the same band.
+# wires, 22 ps at the 90th percentile (run r8). The tree stage repaired
+# the bulk of hold with no margin, and hold is repaired here again on the
+# global routes of the finished tree with 10 ps. The 22 ps band was
+# measured on long setup paths at SS; hold paths are short and timed at
+# FF, where the same wire error is a smaller delay. With 22 ps on the r9
+# database, hold repair met 9,481 endpoints and did not finish in 80
+# minutes. The routed ECO repairs what is left with its own margin.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 22 -repair_tns 100
-repair_timing -hold -hold_margin 22
+repair_timing -hold -hold_margin 10
 
 # Legalize the repairs and route their nets again
 global_route -start_incremental
