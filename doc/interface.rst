@@ -8,7 +8,28 @@ Ports
 -----
 
 Every output is driven by a register, and every input is registered before
-any logic, except the clocks, the resets and ``scan_en``.
+any logic, except the clocks, the resets, ``scan_en`` and the eight
+handshake inputs below. A valid input passes the synchronous reset gate of
+its domain, so that its register stays clear in reset. A ready input must
+act in the cycle of its transfer, so it enters the next-state logic of the
+valid output that it answers. The timing of these inputs is given in
+*Bainbridge-BEVP block plan*, Timing budgets.
+
+============== ======= ========================================================
+input          clock   logic before the register
+============== ======= ========================================================
+s_axil_awvalid cfg_clk reset gate of ``write_address_valid``
+s_axil_wvalid  cfg_clk reset gate of ``write_data_valid``
+s_axil_arvalid cfg_clk reset gate of ``read_address_valid``
+m_axi_rvalid   clk     reset gate of ``beat_valid``
+s_axil_bready  cfg_clk next state of ``s_axil_bvalid``
+s_axil_rready  cfg_clk next state of ``s_axil_rvalid``
+m_axi_arready  clk     next state of ``m_axi_arvalid``
+m_axis_tready  clk     next state of ``m_axis_tvalid``, the skid buffer and the
+                       taken flags, and the enables of the output and skid
+                       clock gates
+============== ======= ========================================================
+
 The edge and layer of every pin, and the delay budget of each interface,
 are given in *Bainbridge-BEVP integration notes*, Ports.
 

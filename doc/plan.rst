@@ -537,6 +537,38 @@ port is registered at the boundary, so the share covers only the clock to
 output or the setup and the wire to the edge. Between ``clk`` and ``cfg_clk``
 the 20 ps pin skew is added to the uncertainty.
 
+The eight handshake inputs are the exceptions, because they meet logic
+before their registers (*Bainbridge-BEVP interface*, Ports). Their share must
+also pay for those gates. The table gives the gates and the worst setup path
+from each pin at SS on the r10 placement, with estimated wires and ideal
+clocks. The delay is counted from the end of the external delay. Every input
+has a fanout of one at the pin except ``m_axis_tready``, which has three.
+
+============== ================= ========================= ======== ========
+input          first gates       then                      delay    slack
+============== ================= ========================= ======== ========
+s_axil_awvalid AND2 (reset gate) register                  37.1 ps  940.6 ps
+s_axil_wvalid  AND2 (reset gate) register                  40.8 ps  936.2 ps
+s_axil_arvalid AND2 (reset gate) register                  43.8 ps  933.9 ps
+m_axi_rvalid   AND2 (reset gate) register                  28.5 ps  385.8 ps
+s_axil_bready  NOR2              OA21, register            53.5 ps  923.6 ps
+s_axil_rready  OA21              NOR2, register            44.2 ps  928.5 ps
+m_axi_arready  NOR2              OA21, register            52.1 ps  360.3 ps
+m_axis_tready  NOR2, AND3, OA21  eight gates, six          113.1 ps 369.5 ps
+                                 registers and two clock
+                                 gate enables
+============== ================= ========================= ======== ========
+
+An input that is registered directly takes at most 8.5 ps
+(``m_axi_rdata[64]``), so the exceptions cost up to 105 ps more, and every
+share still holds. The tree stage copies the clock gates along the stream
+pins and adds hold buffers. There ``m_axis_tready`` reaches the enable of
+``u_skid_gate`` through two hold buffers, three gates and three wire buffers
+in 262.2 ps, which leaves 112.9 ps of slack (r10 tree stage, propagated
+clocks). The floorplan check holds the reset gates and registers of the
+valid inputs, and the first gates of the ready inputs, within the port wire
+limit.
+
 Size
 ~~~~
 

@@ -245,13 +245,15 @@ foreach bterm [$block getBTerms] {
 puts "    $placed signal pins"
 verdict pin_sides $problems
 
-# Port drivers and port registers beside their pins
+# Port cells beside their pins
 #
 # A port's wire may take 5% of its interface's internal share at SS. The
 # limit is the length whose Elmore delay reaches that, driven by the
 # specified BUFx4_ASAP7_75t_R (1.66 ps/fF at SS) into the 5 fF load over the
 # platform's signal wire. The scan ports are timed with the stream ports in
-# functional mode.
+# functional mode. The limit holds for every output's driver, for every
+# input's register and the reset gate before it, and for the first gates of
+# the inputs listed below.
 set wire_resistance 0.0323
 set wire_capacitance 0.173
 set driver_resistance 1.66
@@ -263,10 +265,21 @@ proc wire_limit {share} {
     set budget [expr {0.05 * $share}]
     return [expr {(sqrt($linear * $linear + 4 * $square * $budget) - $linear) / (2 * $square)}]
 }
-set interfaces [list {m_axi_*} 473 {m_axis_* scan_*} 563 {s_axil_* cfg_*} 1036]
+set interfaces [list {m_axi_*} 473 clk {m_axis_* scan_*} 563 clk {s_axil_* cfg_*} 1036 cfg_clk]
 
-# Sort cells by their pins: a register has CLK and D, and a buffer or
-# inverter has one signal input and one output
+# Inputs that meet logic before their registers
+#
+# A ready input must act in the cycle of its transfer, so it enters the
+# next-state logic of the valid output that it answers. Any other input that
+# meets logic before a register fails the check.
+set logic_inputs [dict create \
+    s_axil_bready "clears s_axil_bvalid in the cycle that takes the write response" \
+    s_axil_rready "clears s_axil_rvalid in the cycle that takes the read data" \
+    m_axi_arready "clears m_axi_arvalid in the cycle that takes the address" \
+    m_axis_tready "opens the stream register and its clock gate to the next beat in the cycle that takes one"]
+
+# Sort cells by their pins: a register has CLK and D, a clock gate GCLK, and
+# a buffer or inverter one signal input and one output
 proc cell_kind {master} {
     global cell_kinds
     if {![info exists cell_kinds($master)]} {
@@ -285,8 +298,12 @@ proc cell_kind {master} {
             set cell_kinds($master) other
         } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
             set cell_kinds($master) register
+        } elseif {[$master findMTerm GCLK] ne "NULL"} {
+            set cell_kinds($master) clock_gate
         } elseif {$inputs == 1 && $outputs == 1} {
             set cell_kinds($master) buffer
+        } elseif {$inputs == 2 && $outputs == 1} {
+            set cell_kinds($master) two_input
         } else {
             set cell_kinds($master) other
         }
@@ -294,28 +311,149 @@ proc cell_kind {master} {
     return $cell_kinds($master)
 }
 
-# Collect the registers that an input reaches through buffers and inverters
-proc port_registers {net} {
-    set found {}
+# Collect a net and the nets after it through buffers and inverters
+proc buffered_nets {net} {
     set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [cell_kind [$inst getMaster]] eq "buffer"} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Walk back from a net through buffers and inverters to the port behind it
+proc port_behind {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "" || [cell_kind [$source getMaster]] ne "buffer"} {
+            return ""
+        }
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Find each domain's synchronous reset: the last flop of the synchronizer on
+# the domain's clock pin, which feeds no other flop of the synchronizer, and
+# the nets after it through buffers and inverters
+set problems {}
+set synchronizer_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm RESETN] ne "NULL"} {
+        dict set synchronizer_flops [string range [$inst getName] 0 [string last . [$inst getName]]] {}
+    }
+}
+foreach inst [$block getInsts] {
+    if {[cell_kind [$inst getMaster]] ne "register"} {
+        continue
+    }
+    set name [$inst getName]
+    set prefix [string range $name 0 [string last . $name]]
+    if {[dict exists $synchronizer_flops $prefix]} {
+        dict lappend synchronizer_flops $prefix $inst
+    }
+}
+set domain_resets [dict create]
+dict for {prefix flops} $synchronizer_flops {
+    set last {}
+    foreach flop $flops {
+        set feeds_flop 0
+        foreach net [buffered_nets [[$flop getFirstOutput] getNet]] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] in $flops && [[$iterm getMTerm] getName] eq "D"} {
+                    set feeds_flop 1
+                }
+            }
+        }
+        if {!$feeds_flop} {
+            lappend last $flop
+        }
+    }
+    if {[llength $last] != 1} {
+        lappend problems "the synchronizer $prefix has [llength $last] last flops, not one"
+        continue
+    }
+    set clock [port_behind [[$last findITerm CLK] getNet]]
+    if {$clock eq ""} {
+        lappend problems "the clock of [$last getName] comes from no port through buffers"
+        continue
+    }
+    set resets [dict create]
+    foreach net [buffered_nets [[$last getFirstOutput] getNet]] {
+        dict set resets $net 1
+    }
+    dict set domain_resets $clock $resets
+}
+foreach {patterns share clock} $interfaces {
+    if {![dict exists $domain_resets $clock]} {
+        lappend problems "no synchronous reset found for the $clock domain"
+        dict set domain_resets $clock {}
+    }
+}
+
+# Follow an input through buffers, inverters and at most one reset gate, a
+# two-input cell whose other input is on its domain's reset. The cells found
+# are sorted into registers (at D), reset gates, logic (any other cell or
+# pin) and control (clock, clear and scan pins).
+proc input_loads {net resets} {
+    set found [dict create register {} gate {} logic {} control {}]
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net gated]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            switch [cell_kind [$inst getMaster]] {
+            set pin [[$iterm getMTerm] getName]
+            set kind [cell_kind [$inst getMaster]]
+            set output [expr {[$inst getFirstOutput] eq "NULL" ? "NULL" : [[$inst getFirstOutput] getNet]}]
+            if {$kind eq "two_input" && !$gated} {
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && $other ne $iterm && [dict exists $resets [$other getNet]]} {
+                        set kind reset_gate
+                    }
+                }
+            }
+            switch $kind {
                 buffer {
-                    set output [[$inst getFirstOutput] getNet]
                     if {$output ne "NULL"} {
-                        lappend nets $output
+                        lappend queue $output $gated
+                    }
+                }
+                reset_gate {
+                    dict lappend found gate $inst
+                    if {$output ne "NULL"} {
+                        lappend queue $output 1
                     }
                 }
                 register {
-                    if {[[$iterm getMTerm] getName] eq "D"} {
-                        lappend found $inst
-                    }
+                    dict lappend found [expr {$pin eq "D" ? "register" : "control"}] $inst
+                }
+                clock_gate {
+                    dict lappend found [expr {$pin in {CLK SE} ? "control" : "logic"}] $inst
+                }
+                default {
+                    dict lappend found logic $inst
                 }
             }
         }
@@ -323,51 +461,86 @@ proc port_registers {net} {
     return $found
 }
 
-set problems {}
 set farthest [dict create]
+set farthest_gate [dict create]
 set counts [dict create]
-set unregistered 0
+set gated_inputs 0
+set logic_met {}
+set first_gates 0
+set control_inputs 0
+set unused_inputs 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$bterm getName]
+    set limit ""
+    set clock ""
+    foreach {patterns share domain} $interfaces {
+        foreach pattern $patterns {
+            if {$limit eq "" && [string match $pattern $name]} {
+                set limit [wire_limit $share]
+                set group [lindex $patterns 0]
+                set clock $domain
+            }
+        }
+    }
+
+    # Take an output's driver
+    set cells {}
     if {[$bterm getIoType] eq "OUTPUT"} {
-        set cells {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                lappend cells [$iterm getInst]
+                lappend cells driver [$iterm getInst]
             }
         }
         if {![llength $cells]} {
             lappend problems "output $name has no driver"
             continue
         }
-        set role driver
     } else {
-        set cells [port_registers $net]
-        if {![llength $cells]} {
-            incr unregistered
+        # Sort an input by what it meets first
+        set found [input_loads $net [expr {$clock eq "" ? {} : [dict get $domain_resets $clock]}]]
+        if {[llength [dict get $found control]]} {
+            incr control_inputs
             continue
         }
-        set role register
-    }
-    set limit ""
-    foreach {patterns share} $interfaces {
-        foreach pattern $patterns {
-            if {$limit eq "" && [string match $pattern $name]} {
-                set limit [wire_limit $share]
-                set group [lindex $patterns 0]
+        set logic [lsort -unique [dict get $found logic]]
+        if {[llength $logic]} {
+            if {![dict exists $logic_inputs $name]} {
+                lappend problems [format "%s meets logic before a register and is not listed, at %s" $name \
+                    [join [lmap inst $logic { format "%s (%s)" [$inst getName] [[$inst getMaster] getName] }] ", "]]
+                continue
             }
+            lappend logic_met $name
+            incr first_gates [llength $logic]
+            foreach inst $logic {
+                lappend cells "first gate" $inst
+            }
+        }
+        if {[llength [dict get $found gate]] && [llength [dict get $found register]]} {
+            incr gated_inputs
+        }
+        foreach inst [dict get $found gate] {
+            lappend cells "reset gate" $inst
+        }
+        foreach inst [dict get $found register] {
+            lappend cells register $inst
+        }
+        if {![llength $cells]} {
+            incr unused_inputs
+            continue
         }
     }
     if {$limit eq ""} {
         lappend problems "$name belongs to no interface with a port wire limit"
         continue
     }
+
+    # Measure each cell from the pin
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    foreach inst $cells {
+    foreach {role inst} $cells {
         set cell [$inst getBBox]
         set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - [$box xCenter])
                                + abs(([$cell yMin] + [$cell yMax]) / 2 - [$box yCenter])}]]
@@ -375,6 +548,10 @@ foreach bterm [$block getBTerms] {
             [[$inst getMaster] getName] $distance]
         if {![dict exists $farthest $group] || $distance > [lindex [dict get $farthest $group] 0]} {
             dict set farthest $group [list $distance $line]
+        }
+        if {$role eq "first gate" && (![dict exists $farthest_gate $name]
+                || $distance > [lindex [dict get $farthest_gate $name] 0])} {
+            dict set farthest_gate $name [list $distance $line]
         }
         dict incr counts "$group cells"
         dict incr counts "$group over" 0
@@ -384,10 +561,15 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+dict for {name reason} $logic_inputs {
+    if {$name ni $logic_met} {
+        lappend problems "$name is listed as meeting logic before its register, but it does not"
+    }
+}
 if {![dict size $farthest]} {
     lappend problems "no port driver or port register found"
 }
-foreach {patterns share} $interfaces {
+foreach {patterns share clock} $interfaces {
     set group [lindex $patterns 0]
     if {[dict exists $farthest $group]} {
         puts [format "    %s: %d cells, %d over the limit of %.1f um, farthest %s" $group \
@@ -395,7 +577,11 @@ foreach {patterns share} $interfaces {
             [lindex [dict get $farthest $group] 1]]
     }
 }
-puts "    $unregistered inputs reach no register through buffers alone"
+dict for {name found} $farthest_gate {
+    puts "    [lindex $found 1]"
+}
+puts "    $gated_inputs inputs pass a reset gate to their register, [llength $logic_met] listed inputs meet\
+    logic at $first_gates first gates, $control_inputs are clock, reset or scan inputs, $unused_inputs reach no cell"
 verdict port_cells $problems
 
 # Routing layers: signal pins and wires on M7 or below, M8 and M9 for the
