@@ -48,6 +48,16 @@ proc eco_summary {when} {
 }
 eco_summary before
 
+# Estimate the wires of every net that repair touches
+#
+# With the extracted parasitics alone, repair timed each new net without
+# wires (EST-0027), and in r6 routed hold buffers then drove up to 22 fF.
+# With placement as the source, each new or changed net gets the
+# calibrated estimate and every other net keeps its extracted wires. The
+# global-route source stopped the session with signal 8 at the first
+# inserted buffer (r6 database).
+est::set_parasitics_src placement
+
 # Record each cell's master, so that only new and resized cells move
 set masters {}
 foreach inst [$block getInsts] {
@@ -277,7 +287,7 @@ puts "ECO: $repeaters buffers on [dict size $slow_signal_nets] nets with slow si
 
 # Repair slew, setup at SS and hold at FF
 #
-# New nets have no wires yet and are timed without them (EST-0027). In r5
+# New nets are timed on estimated wires, as set above. In r5
 # setup repair cloned 16 drivers and split their loads, and the routed
 # clones' input nets then carried up to 46 fF: setup at SS went from +10 ps
 # in this view to -110 ps at sign-off. Setup is therefore repaired by
@@ -310,7 +320,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco.congestion.rpt
-eco_summary "before routing, new nets without wires"
+eco_summary "before routing, new nets on estimated wires"
 
 # Route the whole block again from its global routes
 #
