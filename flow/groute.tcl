@@ -42,6 +42,15 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 22 -repair_tns 100
+
+# Time hold buffers on placement estimates
+#
+# With global routes as the source, hold repair met 2,600 endpoints on the
+# r10 database and printed no pass in 13 minutes, on one core. With
+# placement as the source, each new net gets the calibrated estimate, every
+# other net keeps its global-route estimate, and the repaired nets are
+# routed once below.
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin 10
 
 # Legalize the repairs and route their nets again

@@ -5,7 +5,10 @@ VIEWS_CPUS ?= 12-14
 views_dir := $(FLOW_DIR)/views
 views_openroad = VIEWS_INPUT=$(VIEWS_INPUT) BACK_THREADS=3 taskset -c $(VIEWS_CPUS) $(OPENROAD) -no_init -exit flow/views.tcl
 views_tcl = flow/views.tcl $(back_tcl)
-views_files := $(addprefix $(views_dir)/,bevp.lef bevp_SS.lib bevp_FF.lib bevp.v bevp.phys.v bevp.spef bevp_func.sdc bevp_shift.sdc)
+views_modes := func shift
+views_corners := SS TT FF
+views_sdcs := $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),$(views_dir)/bevp_$(mode)_$(corner).sdc))
+views_files := $(addprefix $(views_dir)/,bevp.lef bevp_SS.lib bevp_FF.lib bevp.v bevp.phys.v bevp.spef) $(views_sdcs)
 
 .PHONY: views netlist-throughput views-check
 
@@ -39,8 +42,9 @@ $(views_dir)/bevp.v $(views_dir)/bevp.phys.v &: $(views_dir)/bevp.v.sha
 $(views_dir)/bevp.spef: $(views_dir)/bevp.spef.sha
 	$(call run,VIEW=spef $(views_openroad),views_spef)
 
-$(views_dir)/bevp_%.sdc: $(views_dir)/bevp_%.sdc.sha
-	$(call run,VIEW=sdc MODE=$* $(views_openroad),views_sdc_$*)
+# One constraints file for each mode and corner, resolved on the SPEF view
+$(views_dir)/bevp_%.sdc: $(views_dir)/bevp_%.sdc.sha $(views_dir)/bevp.spef
+	$(call run,VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(views_openroad),views_sdc_$*)
 
 # List every view with its hash, the GDS of the gds target among them
 $(views_dir)/views.txt: $(FLOW_DIR)/10_final.gds $(views_files)

@@ -248,16 +248,87 @@ switch $view {
     }
 
     sdc {
-        # Resolve each mode's constraints on the layout at both corners
+        # Resolve one mode's constraints at one corner
         #
-        # Port delays count from a register near the mean clock arrival at
-        # every corner, which the written file names as a reference pin.
+        # Port delays count from the register nearest the mean clock arrival
+        # at the corner, which the written file names as a reference pin.
+        # That register differs by corner, so each corner gets a file of its
+        # own. The arrivals are taken with the hand-off parasitics, read
+        # before the constraints as at sign-off.
         set mode $::env(MODE)
-        read_corners
+        set corner $::env(CORNER)
+        read_libraries $corner
+        read_spef $views_dir/bevp.spef
+
+        # Hold the scan enable of every clock gate low
+        #
+        # With SE at 1, the gate's conditional CLK to GCLK arc, which has a
+        # fall only, is true, and OpenSTA then drops the unconditional arc.
+        # GCLK never rises, and every register behind a gate is left
+        # unclocked in shift. With SE at 0 and ENA free the gate passes the
+        # clock as it does in shift. In func SE is 0 already.
+        set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+        if {![llength $gates]} {
+            error "no clock gates (ICG*) in the design"
+        }
+        set gate_enables [get_pins [lmap gate $gates { string cat [get_full_name $gate]/SE }]]
+        set_case_analysis 0 $gate_enables
+        puts "Views: SE held at 0 on [llength $gates] clock gates"
+
+        # Read the constraints, stopping on any warning but the clash at the
+        # clock gates
         set ::clock_tree_built 1
-        read_constraints constraints/bevp_$mode.sdc
-        write_sdc -no_timestamp -digits 3 $views_dir/bevp_$mode.sdc
-        puts "Views: wrote $views_dir/bevp_$mode.sdc"
+        utl::teeStringBegin
+        set failed [catch {read_sdc constraints/bevp_$mode.sdc} message]
+        set text [utl::teeStringEnd]
+        if {$failed} {
+            error $message
+        }
+        set clash_pattern {^\[WARNING STA-1521\] propagated logic value 1 differs from constraint value of 0 on pin (\S+)/SE\.$}
+        set clashes 0
+        set warnings {}
+        foreach line [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $text] {
+            if {[regexp $clash_pattern $line -> gate] && [llength [get_cells -quiet -filter "ref_name =~ ICG*" $gate]]} {
+                incr clashes
+            } else {
+                lappend warnings $line
+            }
+        }
+        if {[llength $warnings]} {
+            error "constraints/bevp_$mode.sdc: [llength $warnings] warnings while reading, such as [lindex $warnings 0]"
+        }
+        puts "Views: SE at 0 overrides the scan enable on $clashes clock gates"
+
+        # Stop on a clock gate that is still held, or whose ENA is constant,
+        # since either drops its clock
+        set held {}
+        foreach gate $gates {
+            set name [get_full_name $gate]
+            if {[sta::pin_sim_logic_value [get_pins $name/SE]] ne "0"
+                || [sta::pin_sim_logic_value [get_pins $name/ENA]] in {0 1}} {
+                lappend held $name
+            }
+        }
+        if {[llength $held]} {
+            error "[llength $held] clock gates drop their clock in $mode, such as [lindex $held 0]"
+        }
+
+        set sdc $views_dir/bevp_${mode}_$corner.sdc
+        write_sdc -no_timestamp -digits 3 $sdc
+
+        # Name the reference pin of each clock, which must be one
+        set channel [open $sdc]
+        set text [read $channel]
+        close $channel
+        foreach clock {clk cfg_clk} {
+            set pattern [format {-clock \[get_clocks \{%s\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+            set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line -- $pattern $text] { set pin }]]
+            if {[llength $pins] != 1} {
+                error "$sdc counts the port delays of $clock from [llength $pins] pins"
+            }
+            puts "Views: $mode $corner port delays of $clock count from [lindex $pins 0]"
+        }
+        puts "Views: wrote $sdc"
     }
 
     default {

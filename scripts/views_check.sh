@@ -35,7 +35,8 @@ for tool in openroad sta sha256sum; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 "$python" -c "import klayout.db" 2> /dev/null || fail "$python has no klayout module"
-for file in "$views_dir"/{bevp.lef,bevp_SS.lib,bevp_FF.lib,bevp.v,bevp.phys.v,bevp.spef,bevp_func.sdc,bevp_shift.sdc} "$gds" "$def" "$odb" "$report"; do
+for file in "$views_dir"/{bevp.lef,bevp_SS.lib,bevp_FF.lib,bevp.v,bevp.phys.v,bevp.spef} \
+            "$views_dir"/bevp_{func,shift}_{SS,TT,FF}.sdc "$gds" "$def" "$odb" "$report"; do
   [ -s "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
@@ -70,7 +71,8 @@ session abstract abstract env VIEWS_DIR="$views_dir" DIE_WIDTH="$die_width" DIE_
   openroad -no_init -no_splash -threads 3 -exit scripts/views_check_abstract.tcl
 grep -qx "abstract: read back" "$work/abstract.log" || fail "the abstract session did not finish"
 
-# Time the netlist with the SPEF and each mode's SDC, one corner a session
+# Time the netlist with the SPEF and the SDC of each mode and corner
+differing=0
 for corner in SS TT FF; do
   for mode in func shift; do
     session "timing_${mode}_$corner" timing env VIEWS_DIR="$views_dir" CORNER=$corner MODE=$mode \
@@ -86,6 +88,7 @@ for corner in SS TT FF; do
       difference=$(awk -v view="$view" -v signoff="$signoff" 'BEGIN { printf "%+.1f", view - signoff }')
       verdict=$(awk -v difference="$difference" 'BEGIN { print (difference < -0.1 || difference > 0.1) ? "DIFFERS" : "agrees" }')
       echo "views: $check $mode $corner $view ps, sign-off $signoff ps, $difference ps, $verdict"
+      [ "$verdict" = agrees ] || differing=$((differing + 1))
     done
   done
 done
@@ -93,5 +96,7 @@ done
 # Read the GDS in KLayout
 session gds gds "$python" scripts/views_check_gds.py "$gds" "$die_width" "$die_height"
 grep -qx "gds: read back" "$work/gds.log" || fail "the GDS session did not finish"
+
+[ $differing -eq 0 ] || fail "$differing of 12 slack figures differ from sign-off by more than 0.1 ps"
 
 echo "VIEWS READ"

@@ -21,11 +21,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts "timing: $unannotated drivers without parasitics"
 
-read_sdc $views_dir/bevp_$mode.sdc
+set sdc bevp_${mode}_$corner.sdc
+read_sdc $views_dir/$sdc
 set clocks [lsort [lmap clock [all_clocks] { get_property $clock name }]]
-puts "timing: clocks [join $clocks {, }]"
+puts "timing: clocks [join $clocks {, }] from $sdc"
 if {$clocks ne {cfg_clk clk}} {
-    error "bevp_$mode.sdc defines the clocks {$clocks}, not clk and cfg_clk"
+    error "$sdc defines the clocks {$clocks}, not clk and cfg_clk"
 }
 
 # Report the worst setup and hold slack in ps
