@@ -8,8 +8,11 @@ of the plan added findings 13 to 15. A reading of the clock structure of the
 closure work against the requirements added findings 16 to 19. The tree
 stage now hangs each SRAM through a buffer beside its pin and a tap buffer
 beside the tapped net (16), and ``make signoff`` flushes the chains through
-the final netlist as well (18). Neither has been through a routed run yet,
-and 17 and 19 are open. The last column names the bench run (``+test=NAME`` in
+the final netlist as well (18). Neither has been through a routed run yet.
+The eight handshake inputs are listed as exceptions in the interface and the
+plan's budgets, and the floorplan check fails on any other input that meets
+logic before its register (19). Placing the ready inputs' first gates beside
+their pins waits for the next placement run, and 17 is open. The last column names the bench run (``+test=NAME`` in
 ``tb/README.rst``) or the flow report that covers the finding.
 
 .. list-table::
@@ -238,5 +241,7 @@ and 17 and 19 are open. The last column names the bench run (``+test=NAME`` in
        follow an input through its domain's reset gate, place the first gate
        of each ready input beside its pin, and let the check fail on an input
        that is not a listed exception.
-     - Floorplan check (``scripts/check_floorplan.tcl``, port cells), once
-       it fails on an unlisted input.
+     - Floorplan check (``scripts/check_floorplan.tcl``, port cells). It
+       failed with ``m_axis_tready`` taken out of its list and with
+       ``m_axi_rlast`` added, and passes on the r10 placement, where the
+       ready inputs' first gates are at most 17.4 um from their pins.

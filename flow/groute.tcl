@@ -50,11 +50,15 @@ repair_timing -setup -setup_margin 22 -repair_tns 100
 # placement as the source, each new net gets the calibrated estimate, every
 # other net keeps its global-route estimate, and the repaired nets are
 # routed once below.
+global_route -start_incremental
 est::set_parasitics_src placement
 repair_timing -hold -hold_margin 10
 
 # Legalize the repairs and route their nets again
-global_route -start_incremental
+#
+# The router must be in incremental mode before the hold buffers are
+# inserted. Started after them, it met their nets unknown during
+# legalization and the session stopped with signal 11 (r10).
 detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.incremental.rpt
 check_placement -verbose
