@@ -47,4 +47,5 @@ signoff: gds
 	scripts/own_check.sh xcheck scripts/xcheck.sh
 	scripts/own_check.sh final_targets env CHECK_DB=$(FLOW_DIR)/10_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	scripts/own_check.sh clock_report $(MAKE) --no-print-directory clock_report
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D database=$(FLOW_DIR)/10_final.odb \
+		-D stream=$(FLOW_DIR)/10_final.gds -D netlist=$(FLOW_DIR)/1_synth.v

@@ -3,13 +3,14 @@ design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
 # The logic checks can be run on an earlier stage with -D database=..., and
-# a whole run on another build with -D stream=... as well
+# a whole run on another build with -D stream=... and -D netlist=... as well
 [vars]
 database = "build/flow/10_final.odb"
 stream = "build/flow/10_final.gds"
+netlist = "build/flow/1_synth.v"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$netlist"
 odb = "$database"
 gds = "$stream"
 
