@@ -266,7 +266,9 @@ switch $view {
         # fall only, is true, and OpenSTA then drops the unconditional arc.
         # GCLK never rises, and every register behind a gate is left
         # unclocked in shift. With SE at 0 and ENA free the gate passes the
-        # clock as it does in shift. In func SE is 0 already.
+        # clock as it does in shift. In func SE is 0 already. A timer that
+        # reads the shift file warns (STA-1521) at each gate that the scan
+        # enable's 1 clashes with the 0, and keeps the 0.
         set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
         if {![llength $gates]} {
             error "no clock gates (ICG*) in the design"
