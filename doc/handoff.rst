@@ -21,8 +21,10 @@ file                  view                           use
 ``bevp.phys.v``       netlist with every cell and    LVS and power-aware checks
                       its supply connections
 ``bevp.spef``         parasitics of the routed block flat timing with ``bevp.v``
-``bevp_func.sdc``     functional constraints         timing the block alone, flat
-``bevp_shift.sdc``    scan shift constraints         timing the block alone, flat
+``bevp_func_SS.sdc``  functional constraints, one    timing the block alone, flat
+                      file for each of SS, TT and FF
+``bevp_shift_SS.sdc`` scan shift constraints, one     timing the block alone, flat
+                      file for each of SS, TT and FF
 ===================== ============================== ===========================================
 
 Each view is written by ``flow/views.tcl`` in an OpenROAD session of its own,
@@ -109,14 +111,26 @@ extraction, and the SPEF session writes neither.
 Constraints
 -----------
 
-The two SDC files are written by OpenSTA from the sign-off constraints, read
-on the final layout at both corners. They need nothing else to be read.
-Port delays count from the clock pin of one register inside the block, the
-one nearest the mean clock arrival at every corner, which the files name as
-the reference pin. The files therefore apply to the block timed flat, with
+The six SDC files are written by OpenSTA from the sign-off constraints, one
+for each mode and corner, each read on the final layout with ``bevp.spef``
+and that corner's libraries alone. They need nothing else to be read. Port
+delays count from the clock pin of one register inside the block, the one
+nearest the mean clock arrival at that corner, which the file names as the
+reference pin. The register differs from corner to corner, so use the file
+of the corner that you time. The files apply to the block timed flat, with
 ``bevp.v`` and ``bevp.spef``, and not to the Liberty models, whose ports the
 chip's own constraints time. Times are in ps and capacitances in fF, as in
 the ASAP7 Liberty.
+
+Every file holds the ``SE`` pin of each clock gate at 0. In shift,
+``scan_en`` at 1 makes the ICG's conditional ``CLK`` to ``GCLK`` arc true,
+and that arc has a falling edge only, so OpenSTA drops the unconditional arc
+and leaves every register behind a gate unclocked. With ``SE`` at 0 and
+``ENA`` free the gate passes the clock as it does in shift. A timer that
+reads a shift file warns at each gate (STA-1521) that the 1 of ``scan_en``
+clashes with the 0, and keeps the 0. The SDC session stops on any other
+warning, on a gate that still drops its clock, and on a clock whose port
+delays count from more than one pin.
 
 Reading the views back
 ----------------------
@@ -133,9 +147,10 @@ sessions of ``scripts/views_check.sh`` are:
   ``VSS`` are on M9 alone, that no M7 obstruction comes within 0.048 um of a
   reserved track, and that each model has the abstract's signal pins and
   timing arcs.
-- OpenSTA (``sta``) reads ``bevp.v``, ``bevp.spef`` and one mode's SDC, one
-  session for each mode at SS, TT and FF, and prints the worst setup and hold
-  slack beside sign-off's figure for that mode and corner.
+- OpenSTA (``sta``) reads ``bevp.v``, ``bevp.spef`` and the SDC of one mode
+  and corner, one session for each, and prints the worst setup and hold
+  slack beside sign-off's figure for that mode and corner. A difference of
+  more than 0.1 ps fails the check.
 - KLayout (``$PYTHON_EXE`` with the ``klayout`` module) reads the GDS, lists
   its layers with their extents, names the cells without shapes and
   compares the extent of ``bevp`` with the die.
@@ -158,39 +173,34 @@ run::
    gds: 2 cells without shapes: fakeram7_64x256, fakeram_256x128
    gds: bevp from (0.000, 0.000) to (260.064, 174.420), 260.064 x 174.420 um, die 260.064 x 174.420 um
 
-The GDS holds 43 layer and datatype pairs. The timing sessions gave:
+The GDS holds 43 layer and datatype pairs. The timing sessions on the SDC
+files of f9e0e0d gave the figures of sign-off in every mode and corner. The
+files written before, with both corners loaded and no parasitics, differed
+as the middle columns show (estimates, SRAM typical views):
 
-===== ====== ================ ================ ================ ================
-mode  corner setup, views     setup, sign-off  hold, views      hold, sign-off
-===== ====== ================ ================ ================ ================
-func  SS     -184.6 ps        -208.9 ps        +22.4 ps         +22.4 ps
-func  TT     +38.6 ps         +18.1 ps         +21.1 ps         +21.1 ps
-func  FF     +141.9 ps        +123.5 ps        +9.4 ps          +9.4 ps
-shift SS     +895.7 ps        +895.7 ps        +47.5 ps         +22.4 ps
-shift TT     +908.4 ps        +908.4 ps        +28.8 ps         +21.1 ps
-shift FF     +911.8 ps        +911.8 ps        +18.6 ps         +9.4 ps
-===== ====== ================ ================ ================ ================
+===== ====== ========== ========== ========== ========== ========== ==========
+mode  corner setup,     setup,     setup,     hold,      hold,      hold,
+             sign-off   old files  new files  sign-off   old files  new files
+===== ====== ========== ========== ========== ========== ========== ==========
+func  SS     -208.9 ps  -184.6 ps  -208.9 ps  +22.4 ps   +22.4 ps   +22.4 ps
+func  TT     +18.1 ps   +38.6 ps   +18.1 ps   +21.1 ps   +21.1 ps   +21.1 ps
+func  FF     +123.5 ps  +141.9 ps  +123.5 ps  +9.4 ps    +9.4 ps    +9.4 ps
+shift SS     +895.7 ps  +895.7 ps  +895.7 ps  +22.4 ps   +47.5 ps   +22.4 ps
+shift TT     +908.4 ps  +908.4 ps  +908.4 ps  +21.1 ps   +28.8 ps   +21.1 ps
+shift FF     +911.8 ps  +911.8 ps  +911.8 ps  +9.4 ps    +18.6 ps   +9.4 ps
+===== ====== ========== ========== ========== ========== ========== ==========
 
-The parasitics are the same as sign-off's: its SS extraction of the r6
-database differs from ``bevp.spef`` only in the date line. The ``func``
-setup differs in the input paths. ``bevp_func.sdc`` names
-``g_lane[13].u_pool.running_max[10]_reg/CLK`` as the reference pin of the
-port delays, chosen near the mean clock arrival at every corner, with an
-arrival of 472.2 ps at SS. Sign-off, which reads the constraints one corner at
-a time, took ``g_lane[7].u_interp.high_partial[8]_reg/CLK`` at 496.5 ps. On
-the worst path (``m_axi_rdata[87]`` to ``u_fill.beat_data[87]_reg/D``) the
-required time is 1,361.7 ps in both, and the arrival is 24.3 ps later in
-sign-off. A chip that times the block flat with these files therefore sees
-input paths up to about 24 ps more optimistic than sign-off.
+The old ``func`` file counted the port delays of ``clk`` from
+``g_lane[13].u_pool.running_max[10]_reg/CLK`` at every corner, whose clock
+arrives 24.3 ps before that of sign-off's reference register at SS
+(``g_lane[7].u_interp.high_partial[8]_reg/CLK``), so its input paths were
+that much kinder. The old ``shift`` file left the gated registers unclocked,
+as described under Constraints, and timed 3,058 of sign-off's 20,906 hold
+endpoints. The timing sessions also report 45 drivers without parasitics,
+which were not traced.
 
-In ``shift`` mode the SDC sets ``scan_en`` to one, and OpenSTA then times
-only the scan inputs of the flops for hold. Sign-off's ``shift`` hold
-figures equal its ``func`` figures at every corner, so it also times the
-functional inputs in that mode. Why it does so was not traced. The timing
-sessions also report 45 drivers without parasitics, which were not traced
-either.
-
-The check was seen to fail three times. With ``bevp_FF.lib`` missing it
+The check was seen to fail on the old SDC files, with six of the twelve
+figures more than 0.1 ps from sign-off's, and three times before that. With ``bevp_FF.lib`` missing it
 stopped before any session::
 
    views: missing build/.../views/bevp_FF.lib
