@@ -25,10 +25,15 @@ r7   635f945   8_grt        not read  not read   not read      0        n/a   no
 r9   fea41dd   5_place      +21.6     0          not read      not run  n/a   106,263   13,682 cells
 r9   fea41dd   7_cts        -31.3     -5,283     -83.7         not run  n/a   109,131   14,354 cells
 r9   fea41dd   8_grt, setup +1.1 ‡    not read   -99.0 ‡       0        n/a   not read  not read
+r10  0c3b72e   7_cts        -31.3     -5,283     -1.5          not run  n/a   not read  not read
+r10  af6540c   8_grt        +1.6      0          +2.8          0        n/a   not read  not read
+r10  2aaa936   9_eco §      +6.7      0          +20.0 §       not read 0     not read  not read
+r10  f9e0e0d   10_final     -4.3      -13.0      -5.6 (FF)     not read 0     122,146   see record
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
-which was stopped unfinished after an hour. The r9 figures from 5_place
+which was stopped unfinished after an hour. § The ECO's own view before
+its route, with new nets on estimated wires; the 10_final row is sign-off's. The r9 figures from 5_place
 on rest on the calibrated estimates of run r8, the earlier ones on the
 platform's; r9 hold at the tree stage is before any hold repair.
 \* synthesized count; the placed count was not recorded. \** Liberty area of the
@@ -61,3 +66,12 @@ Records
 - ``r7_grid.rst``: the resized power grid, run through placement, the clock
   tree and the global route (its repair was not finished), and judged for
   IR drop on a copy of the r6 final database.
+- ``r8_estimates.rst``: placement and global-route estimates against
+  extracted wires on the r3 and r4 route, and the calibrated settings.
+- ``r9_clock_tree.rst``: the clock tree built from the placed registers,
+  through global route, with the steps that were tried and dropped.
+- ``r10_routed.rst``: the new clock tree through global route, detailed
+  route, the ECO with new nets on estimated wires, and the whole sign-off.
+  Setup at SS misses by 4.3 ps on 4 endpoints and hold by 5.6 ps on one
+  scan link; IR drop and signal slew pass. Also the early port clocks that
+  were tried and not taken.

@@ -7,40 +7,26 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-The design is **not signed off**. The RTL is frozen. The flow ends in a
-timing ECO on the routed database. Its second run (r6, at fcf3629) gives
-SIGNOFF FAIL: 24 checks pass, including DRC, LVS, routing, equivalence,
-crossings and gate-level simulation, and hold now passes in both modes at
-every corner. Setup at SS misses by 209 ps on 50 endpoints, 30 of them input
-paths behind the ECO's own hold buffers; one clock pin (66 ps at TT) and one
-signal pin (327 ps) are over their slew limits; and IR drop is 2.73% and
-2.93% on the first grid. Every miss stands in `signoff/pending` with its
-figure and cause, and `runs/signoff.csv` holds the r6 figures.
+The design is **not signed off**. The RTL is frozen. Its latest run, r10
+(final database at f9e0e0d), takes the clock tree rebuilt from the placed
+registers through global route, detailed route, the timing ECO and the
+whole sign-off run. SIGNOFF_SUMMARY Setup at SS misses by 4.3 ps on 4
+endpoints (r6: 209 ps on 50) and hold by 5.6 ps at FF and 3.2 ps at TT on
+one scan link. IR drop and signal slew, open in r6, now pass. The project's
+own clock report fails at SS, where `cfg_clk` arrives 32.6 ps before `clk`
+at the crossing registers against its bound of 30 ps. Every miss stands in
+`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds
+the r10 figures. `runs/r10_routed.rst` has the run.
 
-The power grid has since been resized (`flow/pdn.tcl` at 635f945, r7): laid on a copy
-of the r6 final database it drops 1.53% on VDD and 1.65% on VSS, and the
-flow with it has run through placement, the clock tree and the global route
-(no overflow), but not through detailed route or sign-off. `make signoff`
-from a clean clone of c765763 (r4, before the ECO stage) produced the GDS,
-the project's own checks and the whole sign-off report; `make signoff` at
-the present commit, with the ECO and the new grid, has not run as one
-command, and takes about five hours.
+The remaining misses were read with margin by the ECO before its route
+(setup +6.7 ps, hold +20.0 ps). The ECO routes every net again, the clock
+nets among them, and no round follows on the routed wires. That round, or a
+route that keeps the clock wires, is the next step. `make signoff` at the
+present commit has not run as one command: in r10 it stopped at the clock
+report, and the sign-off figures come from a whole `signoff run --record`
+on the same files.
 
-Closure work since then (run r9, at fea41dd, through global route only)
-fixes the core at the freeze outline, places the port registers and a
-buffer for every output beside their pins, calibrates the wire estimates
-against extracted wires (run r8), and rebuilds the clock tree from the
-placed registers. At the tree stage, on estimates, `clk` now has a mean
-insertion of 365 ps and a skew of 75 ps at SS (469 ps and 109 ps before),
-and its port registers are 21 ps from the mean (47 ps before). Global route
-has no overflow, and its setup repair reached its 22 ps margin on all but
-139 endpoints; hold repair on global-route parasitics did not finish in an
-hour and was stopped, so r9 has no routed database. The tree stage now
-repairs the bulk of hold itself: 2,532 buffers on the r9 placement, against
-7,000 to 12,000 in the earlier runs. `runs/r9_clock_tree.rst` has the
-figures and what is left.
-
-![Routed layout of run r6: registers by unit, unnamed logic grey](runs/r6_layout.png)
+![Routed layout of run r10: macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
 
 ## Targets and measured results
 
@@ -51,26 +37,26 @@ figures and what is left.
 | coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | fcf3629, r6 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; fcf3629, r6 sign-off |
 | four-state reset check | no unknown control output | pass | cc35525, r3 |
-| gate-level simulation | bench passes on both netlists | 22 of 22 | fcf3629, r6 sign-off |
-| equivalence, RTL match | proved | pass (1,527 of 30,978 points by 20,000 random cycles, not a full proof) | fcf3629, r6 sign-off |
-| setup at SS, 943 ps | WNS 0 | -209 ps, 50 endpoints, TNS -1.94 ns (30 of them on `m_axi_rdata` paths behind the ECO's hold buffers) | fcf3629, r6 sign-off |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | f9e0e0d, r10 sign-off |
+| equivalence, RTL match | proved | pass (1,525 of 30,978 points by 20,000 random cycles, not a full proof) | f9e0e0d, r10 sign-off |
+| setup at SS, 943 ps | WNS 0 | -4.3 ps, 4 endpoints, TNS -13.0 ps (r6: -208.9 ps) | f9e0e0d, r10 sign-off |
 | setup at TT | WNS 0 | +18.1 ps | fcf3629, r6 sign-off |
-| hold, both modes | WNS 0 at every corner | met: +22.4 ps at SS, +21.1 ps at TT, +9.4 ps at FF | fcf3629, r6 sign-off |
+| hold, both modes | WNS 0 at every corner | -5.6 ps at FF and -3.2 ps at TT on 2 endpoints, one scan link; met at SS | f9e0e0d, r10 sign-off |
 | port registers from the clk mean | within 47 ps | pass; 45.5 ps at SS in the clock report | fcf3629, r6 sign-off and clock report |
 | clock pin slew at TT | at most 60 ps | 66.0 ps at one pin, `u_fill.m_axi_arvalid_reg/CLK` | fcf3629, r6 sign-off |
-| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF | 1.7 ps at SS, 0.1 ps at FF | fcf3629, r6 clock report |
-| signal slew | Liberty's 320 ps | 326.7 ps at one pin | fcf3629, r6 sign-off |
-| static IR drop | 2% per rail | VDD 2.73%, VSS 2.93% at 101.4 mW (estimate, first grid); the resized grid on a copy of the r6 cells: VDD 1.53%, VSS 1.65% (estimate, not routed) | fcf3629, r6 sign-off; 635f945, r7 |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | -32.6 ps at SS, -19.7 ps at FF: fails at SS | f9e0e0d, r10 clock report |
+| signal slew | Liberty's 320 ps | passes | f9e0e0d, r10 sign-off |
+| static IR drop | 2% per rail | VDD 1.59%, VSS 1.50% (estimate: SRAM power from Liberty) | f9e0e0d, r10 sign-off |
 | power, workload at TT | plan 100 mW | 101.4 mW (estimate: the SRAMs have typical views only) | fcf3629, r6 sign-off |
-| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO, DRC and LVS pass | fcf3629, r6 |
-| port cells beside their pins | each within the wire that takes 5% of its interface's internal share at SS (41.8 to 77.8 um) | farthest 33.2 um (`s_axil_araddr[2]`); r6 final: 73 cells over | f80c462, r9 placement, `make check_floorplan` |
-| M7 reservation | no block metal on every third M7 track | 5,454 M7 shapes, none on a reserved track | fcf3629, r6 final check |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO, DRC and LVS pass | f9e0e0d, r10 |
+| port cells beside their pins | each within the wire that takes 5% of its interface's internal share at SS (41.8 to 77.8 um) | farthest 35.4 um (`u_cfg.read_address_valid_reg`); ready inputs' first gates at most 22.9 um; r6 final: 73 cells over | f9e0e0d, r10 final target check |
+| M7 reservation | no block metal on every third M7 track | 5,649 M7 shapes, none on a reserved track | f9e0e0d, r10 final target check |
 | synthesized cells | about 44,000 (plan) | 99,052 | cc35525, r3 sign-off |
-| placed cells | about 50,000 (plan) | 128,445 after the ECO (7,039 of them its hold buffers), 116,584 after the clock tree | fcf3629, r6; cc35525, r3 |
+| placed cells | about 50,000 (plan) | 122,146 after the ECO, 12,621 of them hold buffers (8,692 on scan links); r6: 128,445 | f9e0e0d, r10 final target check and `scripts/hold_buffers.tcl` |
 | starting utilization | 52% in a 3:2 outline | 51.9%, core 257.90 x 172.26 um | a7c09d2, r3 |
 | die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | e8789bd, r9 floorplan check |
-| SLVT share | at most 35% of cells | 8.0% | fcf3629, r6 final check |
-| scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch, flush passes | cc35525, r3 |
+| SLVT share | at most 35% of cells | 10.1% | f9e0e0d, r10 final target check |
+| scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch; flush passes on the stitched and on the final netlist with the gate copies | cc35525, r3; f9e0e0d, r10 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, then SIGNOFF OPEN with `signoff/pending` brought up to date: 24 pass; slack, clocks, electrical and ir open (setup at SS, one clock pin slew, one signal slew, IR drop) | fcf3629, r6 and its `--record` run |
 
 Figures that depend on the SRAMs rest on their typical-only Liberty views
