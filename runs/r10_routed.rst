@@ -121,7 +121,25 @@ files (``-D database=build/r10/10_final.odb`` with the GDS and synthesis
 netlist of r10), which the checkout ran beside the own checks. It ran
 outside the project's usual place, where the lock has nothing to compare,
 so ``lock`` was N/A there; ``signoff run --only lock`` in the project passes.
-SIGNOFF_VERDICT_LINE
+Its verdict, with the pending rows of r6 still in place::
+
+    SIGNOFF FAIL bevp (not signed off): 23 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``ir``, ``clocks`` and ``electrical`` failed only because nothing failed
+under their r6 rows any more, and those rows are removed::
+
+    ir drop/VDD pass 1.5939 % (at most 2), 11.2 mV at clkbuf_sram_tap_u_banks.u_bank2.u_macro (146.448, 96.39)
+    ir drop/VSS pass 1.5037 % (at most 2), 10.5 mV at u_banks.bank_data[408]_reg (145.557, 96.12)
+    clocks slew/func/TT pass 48.759 ps (at most 60), u_pool_ctrl.held_cell[3]_reg/CLK; 0 of 9697 pins over
+    clocks port_skew/func/SS/clk pass 0.045156 ns (at most 0.04715), u_outbuf.m_axis_tdata[119]_reg/CLK at 0.4485, mean 0.4033
+    electrical slew/func/SS pass 0 pins over; worst place19725/A 0.3053 ns (at most 0.32)
+    slack setup/func/SS fail -0.004292 ns (at least 0), band_odd[3]_reg/QN to g_lane[0].u_interp.cross_step[7]_reg/D; 4 of 20839 endpoints miss, by 0.01298 ns in all
+    slack hold/func/FF fail -0.00562 ns (at least 0), band_valid[0]_reg/QN to u_hom_table.read_valid_reg/SI; 2 of 20839 endpoints miss, by 0.007185 ns in all
+
+The run wrote its figures to ``runs/signoff.csv``: 15,330.9 um2 of cells,
+612,765 um of wire and 102.4 mW on the workload at TT (estimates, SRAM
+typical views). The port skew of ``clk`` at SS, 45.2 ps against 47.15 ps,
+has little room left.
 
 =========================== ================ ==================== ==================
 check                       limit            r6                   r10
@@ -164,8 +182,8 @@ cfg_clk less clk, crossings     30 ps      4.4 ps           -32.6 ps (-19.7)
 The routed tree is 32 ps later on average than the tree stage's estimate,
 and ``cfg_clk``, whose tree is three buffers deep below its delay stages,
 moved less, so the crossing registers part by 32.6 ps at SS and the clock
-report fails against its bound of 30 ps. Sign-off's own check of the two
-clocks is in the table above. The SRAMs' clock slews, 177 to 243 ps at TT in
+report fails against its bound of 30 ps. Sign-off's clocks check passes:
+clock pin slew 48.8 ps at TT, port skew 45.2 ps at SS. The SRAMs' clock slews, 177 to 243 ps at TT in
 r6, are now under 34 ps at SS.
 
 Port registers clocked early (tried, not taken)

@@ -10,9 +10,11 @@ block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 The design is **not signed off**. The RTL is frozen. Its latest run, r10
 (final database at f9e0e0d), takes the clock tree rebuilt from the placed
 registers through global route, detailed route, the timing ECO and the
-whole sign-off run. SIGNOFF_SUMMARY Setup at SS misses by 4.3 ps on 4
-endpoints (r6: 209 ps on 50) and hold by 5.6 ps at FF and 3.2 ps at TT on
-one scan link. IR drop and signal slew, open in r6, now pass. The project's
+whole sign-off run. Its figures meet every limit but two. Setup at SS
+misses by 4.3 ps on 4 endpoints (r6: 209 ps on 50), and hold by 5.6 ps at
+FF and 3.2 ps at TT on one scan link. IR drop (1.59% and 1.50%), clock
+slew and signal slew, open in r6, now pass, as do DRC, LVS, routing,
+equivalence, crossings, gate-level simulation and power. The project's
 own clock report fails at SS, where `cfg_clk` arrives 32.6 ps before `clk`
 at the crossing registers against its bound of 30 ps. Every miss stands in
 `signoff/pending` with its figure and cause, and `runs/signoff.csv` holds
@@ -40,14 +42,14 @@ on the same files.
 | gate-level simulation | bench passes on both netlists | 22 of 22 | f9e0e0d, r10 sign-off |
 | equivalence, RTL match | proved | pass (1,525 of 30,978 points by 20,000 random cycles, not a full proof) | f9e0e0d, r10 sign-off |
 | setup at SS, 943 ps | WNS 0 | -4.3 ps, 4 endpoints, TNS -13.0 ps (r6: -208.9 ps) | f9e0e0d, r10 sign-off |
-| setup at TT | WNS 0 | +18.1 ps | fcf3629, r6 sign-off |
+| setup at TT | WNS 0 | +160.6 ps | f9e0e0d, r10 sign-off |
 | hold, both modes | WNS 0 at every corner | -5.6 ps at FF and -3.2 ps at TT on 2 endpoints, one scan link; met at SS | f9e0e0d, r10 sign-off |
-| port registers from the clk mean | within 47 ps | pass; 45.5 ps at SS in the clock report | fcf3629, r6 sign-off and clock report |
-| clock pin slew at TT | at most 60 ps | 66.0 ps at one pin, `u_fill.m_axi_arvalid_reg/CLK` | fcf3629, r6 sign-off |
+| port registers from the clk mean | within 47 ps | pass: 45.2 ps at SS, the farthest `u_outbuf.m_axis_tdata[119]_reg` | f9e0e0d, r10 sign-off |
+| clock pin slew at TT | at most 60 ps | 48.8 ps, `u_pool_ctrl.held_cell[3]_reg/CLK` | f9e0e0d, r10 sign-off |
 | cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | -32.6 ps at SS, -19.7 ps at FF: fails at SS | f9e0e0d, r10 clock report |
 | signal slew | Liberty's 320 ps | passes | f9e0e0d, r10 sign-off |
 | static IR drop | 2% per rail | VDD 1.59%, VSS 1.50% (estimate: SRAM power from Liberty) | f9e0e0d, r10 sign-off |
-| power, workload at TT | plan 100 mW | 101.4 mW (estimate: the SRAMs have typical views only) | fcf3629, r6 sign-off |
+| power, workload at TT | plan 100 mW | 102.4 mW (estimate: the SRAMs have typical views only) | f9e0e0d, r10 sign-off |
 | routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO, DRC and LVS pass | f9e0e0d, r10 |
 | port cells beside their pins | each within the wire that takes 5% of its interface's internal share at SS (41.8 to 77.8 um) | farthest 35.4 um (`u_cfg.read_address_valid_reg`); ready inputs' first gates at most 22.9 um; r6 final: 73 cells over | f9e0e0d, r10 final target check |
 | M7 reservation | no block metal on every third M7 track | 5,649 M7 shapes, none on a reserved track | f9e0e0d, r10 final target check |
@@ -57,7 +59,7 @@ on the same files.
 | die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | e8789bd, r9 floorplan check |
 | SLVT share | at most 35% of cells | 10.1% | f9e0e0d, r10 final target check |
 | scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch; flush passes on the stitched and on the final netlist with the gate copies | cc35525, r3; f9e0e0d, r10 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, then SIGNOFF OPEN with `signoff/pending` brought up to date: 24 pass; slack, clocks, electrical and ir open (setup at SS, one clock pin slew, one signal slew, IR drop) | fcf3629, r6 and its `--record` run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the `--record` run, 23 checks pass; slack fails on 4 setup and 2 hold endpoints, and ir, clocks and electrical failed only on the r6 pending rows, now removed. | f9e0e0d, r10 |
 
 Figures that depend on the SRAMs rest on their typical-only Liberty views
 and are estimates. The cell counts are about twice the plan's estimate,
@@ -89,10 +91,10 @@ cc35525 in run r3 unless named otherwise:
 | 11 | the floorplan check and the placed timing of the coefficient read path (r1, r2) |
 | 12 | needs no run |
 | 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
-| 16 | the SRAM rows of the clock report, which now give each SRAM's clock slew: 25.6 to 36.4 ps at SS at the r9 tree stage (estimate), not yet on a routed run |
-| 17 | the clock report's port registers: 21.0 ps from the mean at the r9 tree stage (estimate); sign-off's port skew not yet run on the new tree |
-| 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r6 final database, which has no gate copies, and has not run on a database with them |
-| 19 | open: nothing covers it yet |
+| 16 | the SRAM rows of the clock report: 24.7 to 33.3 ps of clock slew at SS on the routed r10 database (r6: 177 to 243 ps at TT), and sign-off's clocks check, which passes in r10 |
+| 17 | the clock report's port registers, 17.8 ps from the mean at SS and 17.4 ps at FF on the routed r10 database, and sign-off's port skew, which passes in r10; late groups are still not moved |
+| 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10 final database with the tree stage's gate copies |
+| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10 final database; the placement of the ready inputs' first gates is not yet in the flow |
 
 ## Use
 
@@ -117,12 +119,14 @@ Placement alone took 799 s and 1,089 s in those two runs, which is most of
 the spread. From a clean clone of f80c462, which places the port cells
 beside their pins, it took 23 min 41 s with an empty HOME, pinned to eight
 cores beside a run of the clock tree stage, and from a clean clone of
-0c3b72e 22 min 44 s with every core free.
+0c3b72e 22 min 44 s with every core free. From a clean clone of 1c86e3b
+it took 27 min 1 s with an empty HOME, pinned to three cores beside a
+sign-off run.
 The back end after placement takes about four and a half hours and is not
-part of CI: the tree 30 min, global route 45 min, detailed route 57 min, the
-ECO 79 min, the GDS 15 min and the sign-off run 25 min. Detailed route and the
-ECO each take up to 39 GB, so nothing large can run beside them on a 48 GB
-machine.
+part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
+88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
+about 30 min. Detailed route and the ECO each take up to 40 GB, so nothing
+large can run beside them on a 48 GB machine.
 
 ## Tools
 
