@@ -141,6 +141,14 @@ The run wrote its figures to ``runs/signoff.csv``: 15,330.9 um2 of cells,
 typical views). The port skew of ``clk`` at SS, 45.2 ps against 47.15 ps,
 has little room left.
 
+With the new pending rows, ``signoff run`` from the project on the same
+files (``--out build/signoff-r10``), where the lock is compared, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  slack        37 of 42 items passed, 952 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN bevp (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
 =========================== ================ ==================== ==================
 check                       limit            r6                   r10
 =========================== ================ ==================== ==================

@@ -18,7 +18,8 @@ equivalence, crossings, gate-level simulation and power. The project's
 own clock report fails at SS, where `cfg_clk` arrives 32.6 ps before `clk`
 at the crossing registers against its bound of 30 ps. Every miss stands in
 `signoff/pending` with its figure and cause, and `runs/signoff.csv` holds
-the r10 figures. `runs/r10_routed.rst` has the run.
+the r10 figures. With those rows, `signoff run` on the r10 files from the
+project gives SIGNOFF OPEN: 28 checks pass, and only slack is open. `runs/r10_routed.rst` has the run.
 
 The remaining misses were read with margin by the ECO before its route
 (setup +6.7 ps, hold +20.0 ps). The ECO routes every net again, the clock
@@ -59,7 +60,7 @@ on the same files.
 | die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | e8789bd, r9 floorplan check |
 | SLVT share | at most 35% of cells | 10.1% | f9e0e0d, r10 final target check |
 | scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch; flush passes on the stitched and on the final netlist with the gate copies | cc35525, r3; f9e0e0d, r10 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the `--record` run, 23 checks pass; slack fails on 4 setup and 2 hold endpoints, and ir, clocks and electrical failed only on the r6 pending rows, now removed. | f9e0e0d, r10 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the `--record` run, 23 checks pass; slack fails on 4 setup and 2 hold endpoints, and ir, clocks and electrical failed only on the r6 pending rows, now removed; with the new rows, SIGNOFF OPEN, 28 pass, slack open | f9e0e0d, r10 |
 
 Figures that depend on the SRAMs rest on their typical-only Liberty views
 and are estimates. The cell counts are about twice the plan's estimate,
