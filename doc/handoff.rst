@@ -174,7 +174,11 @@ and hold figures equal sign-off's (+0.0 ps)::
    gds: bevp from (0.000, 0.000) to (260.064, 174.420), 260.064 x 174.420 um, die 260.064 x 174.420 um
    VIEWS READ
 
-The whole listing is in ``runs/r11_second_eco.rst``. On the views of the r6
+The whole listing is in ``runs/r11_second_eco.rst``. The views of the r12
+database (30fe54c, release 1.0), built from a clean checkout, equal r11's
+byte for byte but for the SPEF header's date, and their read-back against
+the r12 release run gave the same twelve figures and ``VIEWS READ``
+(``runs/r12_release.rst``). On the views of the r6
 database (fcf3629), read against the r6 sign-off run::
 
    abstract: bevp 260.064 x 174.420 um, die 260.064 x 174.420 um

@@ -7,7 +7,9 @@ notes give what the chip must provide around it: the clocks and resets, the
 port budgets, the routing over the block, the supply and the scan access.
 Every measured figure is given once, in `Figures`_, with the run that made
 it, and the text names the row. The figures are those of run r11,
-whose sign-off passes.
+whose sign-off passes. Run r12, ``make signoff`` from a clean checkout of
+30fe54c (release 1.0), repeated every one of them exactly, and its
+``signoff run --release`` passes.
 
 Clocks
 ------

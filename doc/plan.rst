@@ -379,8 +379,9 @@ The tree stage therefore builds the clock in the following steps:
 
 The table gives ``clk`` at SS from the project's clock report: on the tree
 stage's estimates for r3, r7 and r9, and on the routed and extracted tree
-of the final database for r11. The aims are those of the routed and
-extracted tree.
+of the final database for r11. Run r12, release 1.0 from a clean checkout
+of 30fe54c, gave the same clock reports byte for byte. The aims are those
+of the routed and extracted tree.
 
 =============================== ========== ========== ============ ============
 figure                          aim        r3 and r7  r9           r11, routed

@@ -31,13 +31,16 @@ r10  2aaa936   9_eco §      +6.7      0          +20.0 §       not read 0     
 r10  f9e0e0d   10_final     -4.3      -13.0      -5.6 (FF)     not read 0     122,146   see record
 r11  b60e35c   9_eco2       +1.6      0          +1.6 (FF)     no route 0     122,146   15,331 cells
 r11  b60e35c   10_final     +1.6      0          +1.6 (FF)     not read 0     122,146   15,331 cells
+r12  30fe54c   8_grt ¶      +1.6      0          +2.8          0        n/a   not read  not read
+r12  30fe54c   10_final     +1.6      0          +1.6 (FF)     not read 0     122,146   15,331 cells
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
 which was stopped unfinished after an hour. § The ECO's own view before
 its route, with new nets on estimated wires; the 10_final row is sign-off's. The r9 figures from 5_place
 on rest on the calibrated estimates of run r8, the earlier ones on the
-platform's; r9 hold at the tree stage is before any hold repair.
+platform's; r9 hold at the tree stage is before any hold repair. ¶ The
+global route stage's own closing report, equal to r10's line for line.
 \* synthesized count; the placed count was not recorded. \** Liberty area of the
 first mapping, macros included. † The commits of r0 and r0b were not
 recorded with the runs; these are the newest RTL commits before each run.
@@ -82,3 +85,8 @@ Records
   that changes only cell flavours, four buffers, met setup and hold and
   brought cfg_clk within the clock report's bound, and the whole sign-off
   run passes. Also the views read back and the final netlist's throughput.
+- ``r12_release.rst``: release 1.0, ``make signoff`` from a clean checkout
+  of 30fe54c with an empty build folder, in one go. Every own check and the
+  whole sign-off run pass, and ``signoff run --release`` passes on the same
+  files. It repeats r11 exactly; the views and the final netlist's
+  throughput on its database.

@@ -7,57 +7,61 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-Run r11 (flow of b60e35c) gives **SIGNOFF PASS** for `bevp`: the r10
-routed database after one more ECO round, the final stage, the GDS, the
-project's own checks and the whole sign-off run. At 457417e, with nothing
-listed in `signoff/pending`, `make FLOW_DIR=build/r11 signoff` ended with
-`SIGNOFF PASS bevp: 29 passed`. The new round, `9_eco2`, changes only the threshold
-voltage flavour of four buffers on the routed wires, so no wire moves and
-its timing is sign-off's: setup at SS went from -4.3 to +1.6 ps, hold at FF
-from -5.6 to +1.6 ps, and `cfg_clk` less `clk` at the crossing registers
-from -32.6 to -22.3 ps at SS, within the clock report's 30 ps.
-`runs/r11_second_eco.rst` has the run.
+**Release 1.0 is commit 30fe54c, and `bevp` is signed off.** Run r12 was
+`make signoff` from a clean checkout of 30fe54c with an empty `build/`, in
+one go: every stage from synthesis to the GDS, the project's own checks,
+which all pass, and the sign-off run, which ended with `SIGNOFF PASS bevp:
+29 passed` with nothing listed in `signoff/pending`. `signoff run
+--release` on the same files also gave `SIGNOFF PASS bevp: 29 passed`,
+with the release bars (`runs/r12_release.rst`). r12 repeats run r11
+exactly, and the table below names r12 for every figure that it made.
 
-The r11 result was reached from the r10 folder, whose stages up to the ECO
-make found current; it is not yet a `make signoff` from a clean checkout,
-and release 1.0 waits for that run (see Releases). The clock tree still
-misses two of its aims on the routed tree: mean insertion 404.0 ps at SS
-(aim under 350) and skew 89.4 ps (aim about 60).
+The last step to closure was the second ECO round, `9_eco2` (b60e35c,
+`runs/r11_second_eco.rst`). It changes only the threshold voltage flavour
+of four buffers on the routed wires, so no wire moves and its timing is
+sign-off's: setup at SS went from -4.3 to +1.6 ps, hold at FF from -5.6 to
++1.6 ps, and `cfg_clk` less `clk` at the crossing registers from -32.6 to
+-22.3 ps at SS, within the clock report's 30 ps.
 
-![Routed layout of runs r10 and r11 (r11 only changes cell flavours, and its picture is the same): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
+Still open: the clock tree misses two of its aims on the routed tree, mean
+insertion 404.0 ps at SS (aim under 350) and skew 89.4 ps (aim about 60).
+These are the project's aims, not limits of the specification. Setup at SS
+and hold at FF each pass by 1.6 ps only.
+
+![Routed layout of run r10, which is also that of r11 and r12 (r11 only changes cell flavours, and r12 repeats r11): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
 
 ## Targets and measured results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, every run | pass | 11 of 11 pass | 4151314, `make bench`; b60e35c, r11 sign-off |
-| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL and 1.0 on the final netlist, 3,072 cycles a warm tile | b60e35c, r11 sign-off (workload); r11 database, `make netlist-throughput` at b60e35c |
-| coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | b60e35c, r11 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; b60e35c, r11 sign-off |
+| bench, every run | pass | 11 of 11 pass | 4151314, `make bench`; 30fe54c, r12 sign-off (release 1.0) |
+| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL and 1.0 on the final netlist, 3,072 cycles a warm tile | 30fe54c, r12 sign-off (release 1.0) (workload); r12 database, `make netlist-throughput` at 30fe54c |
+| coverage | 90% of lines and branches | 100% and 100% (838 lines, 273 branches) | 30fe54c, r12 sign-off (release 1.0) |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 109 are equivalent, see `tb/README.rst`) | 4151314, `make mutants`; 30fe54c, r12 sign-off (release 1.0) |
 | four-state reset check | no unknown control output | pass | cc35525, r3 |
-| gate-level simulation | bench passes on both netlists | 22 of 22 | b60e35c, r11 sign-off |
-| equivalence, RTL match | proved | proved: 9,696 of 9,696 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs equal to the synthesized netlist (r10: 1,525 points by random cycles only) | b60e35c, r11 sign-off |
-| setup at SS, 943 ps | WNS 0 | +1.6 ps, `g_lane[7].u_pool.cell_done_reg` to `g_lane[0].u_pool.product_low[25]_reg` (r10: -4.3 ps on 4 endpoints; r6: -208.9 ps) | b60e35c, r11 sign-off |
-| setup at TT | WNS 0 | +160.1 ps | b60e35c, r11 sign-off |
-| hold, both modes | WNS 0 at every corner | +1.6 ps at FF, +8.1 ps at TT, +15.8 ps at SS (r10: -5.6 ps at FF on one scan link) | b60e35c, r11 sign-off |
-| port registers from the clk mean | within 47 ps | 44.5 ps at SS, the farthest `u_outbuf.m_axis_tdata[119]_reg` | b60e35c, r11 sign-off |
-| clock pin slew at TT | at most 60 ps | 48.8 ps, `u_pool_ctrl.held_cell[3]_reg/CLK` | b60e35c, r11 sign-off |
-| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | -22.3 ps at SS, -16.1 ps at FF (r10: -32.6 ps at SS) | b60e35c, r11 clock report |
-| clk mean insertion, routed | under 350 ps at SS (project's aim) | 404.0 ps at SS, 255.1 ps at FF: missed | b60e35c, r11 clock report |
-| clk skew over registers, routed | about 60 ps at SS (project's aim) | 89.4 ps at SS, 60.8 ps at FF: missed | b60e35c, r11 clock report |
-| signal slew | Liberty's 320 ps | 305.3 ps at SS, `place19725/A` | b60e35c, r11 sign-off |
-| static IR drop | 2% per rail | VDD 1.59%, VSS 1.50% (estimate: SRAM power from Liberty) | b60e35c, r11 sign-off |
-| power, workload at TT | plan 100 mW | 102.4 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | b60e35c, r11 sign-off |
-| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO (r10; the r11 round routes nothing), DRC and LVS pass | b60e35c, r11 sign-off |
-| port cells beside their pins | each within the wire that takes 5% of its interface's internal share at SS (41.8 to 77.8 um) | farthest 35.4 um (`u_cfg.read_address_valid_reg`); ready inputs' first gates at most 22.9 um; r6 final: 73 cells over | b60e35c, r11 final target check |
-| M7 reservation | no block metal on every third M7 track | 5,649 M7 shapes, none on a reserved track | b60e35c, r11 final target check |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | 30fe54c, r12 sign-off (release 1.0) |
+| equivalence, RTL match | proved | proved: 9,696 of 9,696 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs equal to the synthesized netlist (r10: 1,525 points by random cycles only) | 30fe54c, r12 sign-off (release 1.0) |
+| setup at SS, 943 ps | WNS 0 | +1.6 ps, `g_lane[7].u_pool.cell_done_reg` to `g_lane[0].u_pool.product_low[25]_reg` (r10: -4.3 ps on 4 endpoints; r6: -208.9 ps) | 30fe54c, r12 sign-off (release 1.0) |
+| setup at TT | WNS 0 | +160.1 ps | 30fe54c, r12 sign-off (release 1.0) |
+| hold, both modes | WNS 0 at every corner | +1.6 ps at FF, +8.1 ps at TT, +15.8 ps at SS (r10: -5.6 ps at FF on one scan link) | 30fe54c, r12 sign-off (release 1.0) |
+| port registers from the clk mean | within 47 ps | 44.5 ps at SS, the farthest `u_outbuf.m_axis_tdata[119]_reg` | 30fe54c, r12 sign-off (release 1.0) |
+| clock pin slew at TT | at most 60 ps | 48.8 ps, `u_pool_ctrl.held_cell[3]_reg/CLK` | 30fe54c, r12 sign-off (release 1.0) |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | -22.3 ps at SS, -16.1 ps at FF (r10: -32.6 ps at SS) | 30fe54c, r12 clock report |
+| clk mean insertion, routed | under 350 ps at SS (project's aim) | 404.0 ps at SS, 255.1 ps at FF: missed | 30fe54c, r12 clock report |
+| clk skew over registers, routed | about 60 ps at SS (project's aim) | 89.4 ps at SS, 60.8 ps at FF: missed | 30fe54c, r12 clock report |
+| signal slew | Liberty's 320 ps | 305.3 ps at SS, `place19725/A` | 30fe54c, r12 sign-off (release 1.0) |
+| static IR drop | 2% per rail | VDD 1.59%, VSS 1.50% (estimate: SRAM power from Liberty) | 30fe54c, r12 sign-off (release 1.0) |
+| power, workload at TT | plan 100 mW | 102.4 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | 30fe54c, r12 sign-off (release 1.0) |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after the ECO (the second round routes nothing), DRC and LVS pass | 30fe54c, r12 sign-off (release 1.0) |
+| port cells beside their pins | each within the wire that takes 5% of its interface's internal share at SS (41.8 to 77.8 um) | farthest 35.4 um (`u_cfg.read_address_valid_reg`); ready inputs' first gates at most 22.9 um; r6 final: 73 cells over | 30fe54c, r12 final target check |
+| M7 reservation | no block metal on every third M7 track | 5,649 M7 shapes, none on a reserved track | 30fe54c, r12 final target check |
 | synthesized cells | about 44,000 (plan) | 99,052 | cc35525, r3 sign-off |
-| placed cells | about 50,000 (plan) | 122,146, 12,621 of them hold buffers (8,692 on scan links); r6: 128,445 | b60e35c, r11 final target check; r10 `scripts/hold_buffers.tcl` |
+| placed cells | about 50,000 (plan) | 122,146, 12,621 of them hold buffers (8,692 on scan links); r6: 128,445 | 30fe54c, r12 final target check; r10 `scripts/hold_buffers.tcl` |
 | starting utilization | 52% in a 3:2 outline | 51.9%, core 257.90 x 172.26 um | a7c09d2, r3 |
 | die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | e8789bd, r9 floorplan check |
-| SLVT share | at most 35% of cells | 10.1% (12,326 cells) | b60e35c, r11 final target check |
-| scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch; flush passes on the stitched and on the final netlist with the gate copies | cc35525, r3; b60e35c, r11 |
-| sign-off | SIGNOFF PASS | `make FLOW_DIR=build/r11 signoff`: every own check passes and `SIGNOFF PASS bevp: 29 passed`, nothing pending, record compared; `signoff run --release` on the same files also passes (29); not yet from a clean checkout (see Releases) | 457417e, r11 |
+| SLVT share | at most 35% of cells | 10.1% (12,326 cells) | 30fe54c, r12 final target check |
+| scan | eight equal chains | 8 x 1,211 flops, 1 lockup latch; flush passes on the stitched and on the final netlist with the gate copies | cc35525, r3; 30fe54c, r12 |
+| sign-off | SIGNOFF PASS | `make signoff` from a clean checkout: every own check passes and `SIGNOFF PASS bevp: 29 passed`, nothing pending, record compared; `signoff run --release` on the same files: `SIGNOFF PASS bevp: 29 passed`, release bars met | 30fe54c, r12 (release 1.0) |
 
 Figures that depend on the SRAMs rest on their typical-only Liberty views
 and are estimates. The cell counts are about twice the plan's estimate,
@@ -89,24 +93,25 @@ cc35525 in run r3 unless named otherwise:
 | 11 | the floorplan check and the placed timing of the coefficient read path (r1, r2) |
 | 12 | needs no run |
 | 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
-| 16 | the SRAM rows of the clock report: 24.7 to 33.3 ps of clock slew at SS on the routed r10 and r11 databases (r6: 177 to 243 ps at TT), and sign-off's clocks check, which passes in r10 and r11 |
-| 17 | the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 database (r10: 17.8 and 17.4 ps), and sign-off's port skew, which passes in r10 and r11; late groups are still not moved |
-| 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10 and r11 final databases with the tree stage's gate copies |
-| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10 and r11 final databases; the placement of the ready inputs' first gates is not yet in the flow |
+| 16 | the SRAM rows of the clock report: 24.7 to 33.3 ps of clock slew at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT), and sign-off's clocks check, which passes in r10, r11 and r12 |
+| 17 | the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases (r10: 17.8 and 17.4 ps), and sign-off's port skew, which passes in r10, r11 and r12; late groups are still not moved |
+| 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
+| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; the placement of the ready inputs' first gates is not yet in the flow |
 
 ## Releases
 
-No release has been made yet. Release 1.0 will be the commit whose
-`make signoff`, from a clean checkout with an empty `build/`, gives the
-figures of this README, with the `signoff run --release` verdict recorded
-here. The flow of r11 (b60e35c) gives SIGNOFF PASS, but from the r10
-folder, not from a clean checkout. A clean `make signoff` started from a
-clone of 682d680 was stopped at global route, when a memory-hungry probe
-beside it ran the machine out of memory. The whole flow from a clean
-checkout takes about five and three-quarter hours. `signoff/pending` has
-no open row. On the r11 files, `signoff run --release` gave `SIGNOFF PASS
-bevp: 29 passed` with the release bars (457417e); that verdict does not
-make a release, since the files were not made from a clean checkout.
+| release | commit | signed off | verdicts | run |
+|---|---|---|---|---|
+| 1.0 | 30fe54c | yes | `make signoff` from a clean checkout with an empty `build/`: own checks pass, `SIGNOFF PASS bevp: 29 passed`; `signoff run --release`: `SIGNOFF PASS bevp: 29 passed` | r12, `runs/r12_release.rst` |
+
+Release 1.0 is commit 30fe54c. Its `make signoff`, run once from a clean
+checkout with an empty `build/`, gave the figures of this README; the
+release run's `report.json` has verdict PASS with the release bars.
+`signoff/pending` has no open row. The hand-off views were built from the
+r12 database (`make views`) and read back with all twelve timing figures
+equal to sign-off's (`make views-check`, `VIEWS READ`), and the final
+netlist gives 1.0000 samples per cycle (`make netlist-throughput`).
+Commits after 30fe54c change only documents and run records.
 
 ## Use
 
@@ -134,12 +139,15 @@ cores beside a run of the clock tree stage, and from a clean clone of
 0c3b72e 22 min 44 s with every core free. From a clean clone of 1c86e3b
 it took 27 min 1 s with an empty HOME, pinned to three cores beside a
 sign-off run. From a clean clone of b60e35c it took 31 min 22 s with
-an empty HOME, pinned to three cores beside two sign-off runs.
+an empty HOME, pinned to three cores beside two sign-off runs, and from a
+clean clone of 30fe54c 26 min 58 s with an empty HOME, pinned to three
+cores beside the first stages of r12.
 The back end after placement takes about four and a half hours and is not
 part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
 about 30 min; in r11 the second ECO round took 4 min and the sign-off run
-about 30 min. Detailed route and the ECO each take up to 40 GB, so nothing
+about 30 min. The whole of r12, from an empty `build/` to the sign-off
+verdict, took 5 h 10 min. Detailed route and the ECO each take up to 40 GB, so nothing
 large can run beside them on a 48 GB machine.
 
 ## Tools
