@@ -6,7 +6,10 @@ Bainbridge-BEVP scan chains
 the eight flops of the two reset synchronizers. The flow swaps the flops for
 ``SDFH`` scan flops before placement and stitches the chains after it, in the
 stage ``6_scan`` (``flow/scan_stitch.tcl``), which reads ``5_place.odb`` and
-writes ``6_scan.odb`` and the chain description ``6_scan.chains``.
+writes ``6_scan.odb`` and the chain description ``6_scan.chains``. Once the
+clock trees are built, the tree stage orders the flops of each chain again by
+their clock arrival (``flow/scan_order.tcl``) and writes ``7_cts.chains``,
+which describes the chains of every later database.
 
 Shifting
 --------
@@ -82,6 +85,29 @@ A band of height h with flops at density d has links of about 1 / (d h)
 across and h / 3 up, which is least at h = sqrt(3 / d). With 9,688 flops on
 the core's area less the macros this is 3.24 um, or twelve rows.
 
+Order by clock arrival
+~~~~~~~~~~~~~~~~~~~~~~
+
+A scan link is a direct wire from one flop's ``QN`` to the next flop's
+``SI``, so its hold slack is the clock-to-output delay less the hold time
+and the amount by which the capturing flop's clock comes after the
+launching flop's. Ordered by location alone, neighbours sit on different
+leaf nets of the tree, and the links took 8,692 hold buffers in release 1.0.
+
+The tree stage therefore keeps each chain's flops, its ports and its
+lockup latch, and orders each clock's segment of the chain again from the
+clock arrivals at FF, with wires estimated from placement. The flops are
+taken latest first in windows of 8 ps, and inside a window the walk goes to
+the nearest flop. So every link either joins flops whose clocks arrive
+within 8 ps of each other or runs from a later flop to an earlier one, and
+no link captures more than 8 ps after it launches. The lockup latch moves
+to the clock net of the new last ``cfg_clk`` flop of chain 1 and is placed
+beside it.
+
+The first flop of each chain is the latest one, so the link from
+``scan_in`` needs the most hold delay of the chain. Each chain has only one
+such link.
+
 Excluded and checked cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -96,7 +122,7 @@ plain flop lies outside the synchronizers.
 Chain description
 -----------------
 
-``6_scan.chains`` has one line per chain with its name, its length and its
+``6_scan.chains`` and ``7_cts.chains`` have one line per chain with its name, its length and its
 flops in order from ``scan_in``, by their names in the Verilog netlist. Lines
 that begin with ``#`` are comments. One names the file's origin, and there is
 one for each lockup latch with the flop that it follows. The latch is not in

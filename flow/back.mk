@@ -2,7 +2,8 @@
 
 CTS_INPUT ?= $(FLOW_DIR)/6_scan.odb
 BACK_CPUS ?= 8-11
-ROUTE_CPUS ?= 0-7
+ROUTE_CPUS ?= 0-11
+ROUTE_THREADS ?= 12
 KLAYOUT ?= klayout
 PYTHON ?= python3
 back_openroad = taskset -c $(BACK_CPUS) $(OPENROAD)
@@ -27,20 +28,20 @@ back_report: $(foreach stage,$(back_stages),$(foreach session,$(back_sessions),$
 clock_report: $(FLOW_DIR)/reports/clock.10_final.SS.txt $(FLOW_DIR)/reports/clock.10_final.FF.txt
 
 # Input stamps
-$(FLOW_DIR)/7_cts.sha: $(CTS_INPUT) $(FLOW_DIR)/kit.sha FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/cts.tcl $(back_tcl) $(flow_constraints))
+$(FLOW_DIR)/7_cts.sha: $(CTS_INPUT) $(FLOW_DIR)/6_scan.chains $(FLOW_DIR)/kit.sha FORCE
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/cts.tcl flow/scan_order.tcl flow/scan_common.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/8_grt.sha: $(FLOW_DIR)/7_cts.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/groute.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/9_route.sha: $(FLOW_DIR)/8_grt.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/droute.tcl $(back_tcl))
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/droute.tcl $(back_tcl))
 
 $(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/9_route.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/eco.tcl $(back_tcl) $(flow_constraints))
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/9_eco2.sha: $(FLOW_DIR)/9_eco.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/eco2.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco2.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_eco2.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl flow/route_checks.tcl $(back_tcl))
@@ -49,24 +50,26 @@ $(FLOW_DIR)/10_final.gds.sha: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/kit.sha FORCE
 	$(call stamp,$(KLAYOUT) -v,$(filter-out FORCE,$^) $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(platform_dir)/KLayout/asap7.lyt $(gds_cells))
 
 # Stages
-$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sha
+# The tree stage orders the chains by clock arrival and writes their new
+# description with the database.
+$(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.chains &: $(FLOW_DIR)/7_cts.sha
 	$(call run,CTS_INPUT=$(CTS_INPUT) $(back_openroad) -no_init -exit flow/cts.tcl,7_cts)
 
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.sha
 	$(call run,$(back_openroad) -no_init -exit flow/groute.tcl,8_grt)
 
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha
-	$(call run,BACK_THREADS=8 taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/droute.tcl,9_route)
+	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/droute.tcl,9_route)
 
 # The ECO times the routed wires at three corners and routes the whole
-# block again, so it takes eight threads like the route stage.
+# block again, with the route stage's threads.
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sha
-	$(call run,BACK_THREADS=8 taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco.tcl,9_eco)
+	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco.tcl,9_eco)
 
-# The second round times the routed wires at three corners and routes the
-# nets that it changes with eight threads.
+# The second round times the routed wires at three corners and changes only
+# threshold voltage flavours.
 $(FLOW_DIR)/9_eco2.odb: $(FLOW_DIR)/9_eco2.sha
-	$(call run,BACK_THREADS=8 taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco2.tcl,9_eco2)
+	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco2.tcl,9_eco2)
 
 $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def &: $(FLOW_DIR)/10_final.sha
 	$(call run,$(back_openroad) -no_init -exit flow/finish.tcl,10_final)

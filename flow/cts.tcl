@@ -512,6 +512,9 @@ if {[worst_of $difference] > 30} {
     error "cfg_clk stays [format %.1f [worst_of $difference]] ps off clk at the crossing flops"
 }
 
+# Order the chains by clock arrival
+source flow/scan_order.tcl
+
 # Read the constraints again with propagated clocks
 read_built_constraints
 estimate_parasitics -placement
@@ -526,7 +529,16 @@ report_worst_slack -min
 # r9), so the tree stage takes the bulk first with no margin.
 repair_design
 repair_timing -setup -setup_margin 23 -repair_tns 100
+
+# Repair hold with the kit's delay cell
+#
+# The platform bars every xp cell for pin access, but HB3xp67 has the pin
+# bars of BUFx2 and gives 2.2 times its delay at FF in 1.2 times its area.
+# repair_timing takes one cell for the whole pass, so HB3xp67 in R is the
+# only one freed, and for this pass alone.
+unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 0
+set_dont_use $dont_use_cells
 
 # Legalize, and keep the database for a look if that fails
 #

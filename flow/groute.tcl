@@ -52,7 +52,9 @@ repair_timing -setup -setup_margin 22 -repair_tns 100
 # routed once below.
 global_route -start_incremental
 est::set_parasitics_src placement
+unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10
+set_dont_use $dont_use_cells
 
 # Legalize the repairs and route their nets again
 #

@@ -87,10 +87,12 @@ proc source_behind {buffer} {
 }
 
 # Walk forward from an input port through buffers and inverters to the D
-# pins of registers. The scan pins belong to the chains and the clears to
-# the reset synchronizers, so neither makes a port register.
-proc registers_after {net} {
-    set found {}
+# pins of registers and to the first logic cells. The scan pins belong to
+# the chains and the clears to the reset synchronizers, so neither makes a
+# port register. Clock gates are left out of the logic, because the tree
+# stage moves each of their copies to its registers.
+proc cells_after {net} {
+    set found [dict create registers {} gates {}]
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
@@ -108,7 +110,12 @@ proc registers_after {net} {
                 }
                 register {
                     if {[[$iterm getMTerm] getName] eq "D"} {
-                        lappend found $inst
+                        dict lappend found registers $inst
+                    }
+                }
+                other {
+                    if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+                        dict lappend found gates $inst
                     }
                 }
             }
@@ -129,6 +136,8 @@ set strong_buffer [$db findMaster BUFx4_ASAP7_75t_$synth_vt]
 set ports {}
 set inserted 0
 set constants 0
+set ready_inputs {s_axil_bready s_axil_rready m_axi_arready m_axis_tready}
+set first_gates 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] != 1} {
@@ -136,7 +145,17 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     if {[$bterm getIoType] eq "INPUT"} {
-        lappend ports $bterm [registers_after $net]
+        set after [cells_after $net]
+        set cells [dict get $after registers]
+        if {$name in $ready_inputs} {
+            set gates [lsort -unique [dict get $after gates]]
+            if {![llength $gates]} {
+                error "ready input $name meets no logic before its registers"
+            }
+            incr first_gates [llength $gates]
+            set cells [concat $gates $cells]
+        }
+        lappend ports $bterm $cells
         continue
     }
     set iterm [driver $net]
@@ -175,7 +194,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "Ports: $inserted output buffers inserted, $constants constant outputs"
+puts "Ports: $inserted output buffers inserted, $constants constant outputs, $first_gates first gates of the ready inputs"
 
 # Free sites of the rows, by row, as sorted intervals of taken space
 set rows_at [dict create]

@@ -5,7 +5,7 @@
 scan: $(FLOW_DIR)/6_scan.odb
 
 $(FLOW_DIR)/6_scan.sha: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/scan_stitch.tcl $(flow_settings))
+	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/scan_stitch.tcl flow/scan_common.tcl $(flow_settings))
 
 # The chain description is written with the database.
 $(FLOW_DIR)/6_scan.odb $(FLOW_DIR)/6_scan.chains &: $(FLOW_DIR)/6_scan.sha
@@ -16,6 +16,7 @@ scan_flush: $(FLOW_DIR)/6_scan.odb $(FLOW_DIR)/6_scan.chains
 	$(call run,scripts/scan_flush.sh --db $(FLOW_DIR)/6_scan.odb --chains $(FLOW_DIR)/6_scan.chains --work $(FLOW_DIR)/scan_flush,scan_flush)
 
 # Flush every chain through the final netlist, which holds the clock gate
-# copies and delay buffers of the tree stage
-scan_flush_final: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/6_scan.chains
-	$(call run,scripts/scan_flush.sh --db $(FLOW_DIR)/10_final.odb --chains $(FLOW_DIR)/6_scan.chains --work $(FLOW_DIR)/scan_flush_final,scan_flush_final)
+# copies and delay buffers of the tree stage and the chain order that it
+# chose
+scan_flush_final: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/7_cts.chains
+	$(call run,scripts/scan_flush.sh --db $(FLOW_DIR)/10_final.odb --chains $(FLOW_DIR)/7_cts.chains --work $(FLOW_DIR)/scan_flush_final,scan_flush_final)

@@ -6,24 +6,13 @@ read_db $build_dir/5_place.odb
 # Stitching is serial work, and the small legalization after it repeats
 # exactly at two threads.
 set_thread_count 2
+source flow/scan_common.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 8
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_$synth_vt]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_$synth_vt]
-
-proc driving_cell {net} {
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                return [list $inst [[$inst getMaster] getName]]
-            }
-        }
-    }
-    return {}
-}
 
 # Trace a net back through buffers, and through clock gates if asked, to
 # the input port that drives it. Any other driver gives an empty name.
@@ -59,21 +48,6 @@ proc feeding_flop {inst} {
         set net [[$source findITerm A] getNet]
     }
     return ""
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc port_center {name} {
-    global block
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    return [list [$box xCenter] [$box yCenter]]
-}
-
-proc verilog_name {inst} {
-    return [string map {\\ {}} [$inst getName]]
 }
 
 # Sort the registers
@@ -291,17 +265,6 @@ proc place_beside {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-proc output_net {inst pin} {
-    global block
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 # Stitch each chain
 #
 # A lockup latch, open while its clock is low, is clocked with the last
@@ -342,7 +305,7 @@ for {set column 0} {$column < $chain_count} {incr column} {
             [$latch findITerm Q] connect $net
             lassign [$previous getLocation] latch_x latch_y
             place_beside $latch $latch_x $latch_y
-            lappend lockups [list $latch $chain [verilog_name $previous] [dict get $clock_of $previous]]
+            lappend lockups [list $latch $chain $previous [dict get $clock_of $previous]]
         }
         [$inst findITerm SI] connect $net
         set net [output_net $inst QN]
@@ -406,16 +369,6 @@ global_connect
 check_placement -verbose
 
 # Write the chain description
-set channel [open $build_dir/6_scan.chains w]
-puts $channel "# Scan chains of 6_scan.odb from flow/scan_stitch.tcl: name, length, flops from scan_in to scan_out"
-foreach entry $lockups {
-    lassign $entry latch chain after clock
-    puts $channel "# lockup [verilog_name $latch] in chain$chain after $after, clocked with $clock"
-}
-foreach chain [lsort -integer [dict keys $chains]] {
-    set order [dict get $chains $chain]
-    puts $channel "chain$chain [llength $order] [join [lmap inst $order { verilog_name $inst }]]"
-}
-close $channel
+write_chains $build_dir/6_scan.chains "6_scan.odb from flow/scan_stitch.tcl" $chains $lockups
 
 write_stage 6_scan
