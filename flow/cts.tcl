@@ -33,16 +33,55 @@ proc pin_location {port} {
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# Find a site beside the macro that stands under a pin, in the channel on
+# the side nearer the pin, and fall back to the site below it
+proc channel_location {port} {
+    global block dbu macro_halo
+    lassign [pin_location $port] below_x below_y
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [$box xCenter]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) - round(1.0 * $dbu)}]
+    set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    foreach macro $macros {
+        if {$x > [$macro xMin] - $halo && $x < [$macro xMax] + $halo
+                && $y > [$macro yMin] - $halo && $y < [$macro yMax] + $halo} {
+            set sides [lsort -integer -index 0 [list \
+                [list [expr {$x - [$macro xMin] + $halo}] [expr {[$macro xMin] - $halo}]] \
+                [list [expr {[$macro xMax] + $halo - $x}] [expr {[$macro xMax] + $halo}]]]]
+            foreach side $sides {
+                set side_x [lindex $side 1]
+                set free [expr {$side_x > [$core xMin] && $side_x < [$core xMax]}]
+                foreach other $macros {
+                    if {$side_x > [$other xMin] - $halo && $side_x < [$other xMax] + $halo
+                            && $y > [$other yMin] - $halo && $y < [$other yMax] + $halo} {
+                        set free 0
+                    }
+                }
+                if {$free} {
+                    return [list [expr {double($side_x) / $dbu}] [expr {double($y) / $dbu}]]
+                }
+            }
+            return [list $below_x $below_y]
+        }
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Buffer each clock port at its pin
 #
 # The port's driver then sees one short wire, and the tree starts from a
 # strong buffer. The port buffer is of a size that the tree builder does
 # not use, because it skips a clock net that already holds one of its own
-# buffers (CTS-0105).
-foreach clock {clk cfg_clk} {
-    insert_buffer -net $clock -buffer_cell BUFx16f_ASAP7_75t_SL -location [pin_location $clock] \
-        -buffer_name ${clock}_port_buffer -net_name ${clock}_port
-}
+# buffers (CTS-0105). Where an SRAM stands under the clk pin, the buffer
+# goes into the channel beside it, since below the SRAM the port's driver
+# saw 88 um of wire, which cost the clk tree 12 ps at SS. The cfg_clk
+# buffer is spread along its trunk with the delay stages below.
+insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_SL -location [channel_location clk] \
+    -buffer_name clk_port_buffer -net_name clk_port
+insert_buffer -net cfg_clk -buffer_cell BUFx16f_ASAP7_75t_SL -location [pin_location cfg_clk] \
+    -buffer_name cfg_clk_port_buffer -net_name cfg_clk_port
 
 # Take the SRAM clock pins off the clk net
 #
@@ -64,8 +103,9 @@ puts "Clock tree: [llength $srams] SRAM clock pins set aside"
 # The tree builder then balanced deep gated branches against shallow free
 # ones with over a hundred delay buffers. Each gate is copied instead, so
 # that every copy drives at most gate_sinks registers within gate_span um
-# (fewer than half as many may spread wider) and stands at their centre.
-# The copies share the enables.
+# and stands at their centre. The copies share the enables. Small groups
+# that were let spread wider hung behind chains of wire repeaters and
+# formed the late tail of the tree.
 set gate_sinks 32
 set gate_span 30.0
 
@@ -75,7 +115,7 @@ proc split_sinks {sinks} {
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
     set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {[llength $sinks] <= $gate_sinks && (max($width, $height) <= $gate_span || [llength $sinks] < $gate_sinks / 2)} {
+    if {[llength $sinks] <= $gate_sinks && max($width, $height) <= $gate_span} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
@@ -142,11 +182,70 @@ clock_tree_synthesis -root_buf $tree_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
     -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
+# Connect the loads of a buffer to its input net, and remove it
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst getFirstOutput] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Take out the tree builder's balancing buffers
+#
+# The builder pads every branch to its latest one, with up to four BUFx12
+# in series ahead of the register tree, which cost the mean register 45 ps
+# at SS. The trim loop below balances to the median instead.
+set balancers [lmap inst [$block getInsts] { expr {[string match delaybuf_* [$inst getName]] ? $inst : [continue]} }]
+foreach inst $balancers {
+    bypass_buffer $inst
+}
+
+# Drive each gate's leaf buffers from the gate
+#
+# The builder gives every gate copy a tree two levels deep, even for nine
+# registers within 5 um, and its single root buffer costs about 20 ps. The
+# gates take the strongest SLVT size instead and drive the leaf level.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set roots 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    $gate swapMaster $gate_master
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm getInst] ne $gate ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $loads] == 1 && [string match clkbuf_0_* [[lindex $loads 0] getName]]} {
+        bypass_buffer [lindex $loads 0]
+        incr roots
+    }
+}
+puts "Clock tree: [llength $balancers] balancing buffers removed, $roots gate tree roots bypassed"
+
 # Buffer clock wires longer than 60 um
 #
 # The tree builder's own limit of 126 um left clock pins at 100 ps of slew
-# at TT, where sign-off allows 60 ps.
+# at TT, where sign-off allows 60 ps. The repeaters on clock wires take the
+# strongest SLVT buffer, because the smaller and LVT sizes that repair picks
+# sat on the latest branches.
 repair_clock_nets -max_wire_length 60
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set repeaters 0
+foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {[regexp {^(wire|max_length)[0-9]+$} [$inst getName]] && $output ne "NULL"
+            && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        $inst swapMaster $repeater_master
+        incr repeaters
+    }
+}
+puts "Clock tree: $repeaters clock wire repeaters set to BUFx16f"
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -257,7 +356,7 @@ set target [group_arrivals]
 
 # Delay each early group, one buffer a round
 set trim_count 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set added 0
     dict for {name arrival} $arrivals {
         if {$arrival >= $target - $trim_window} {
@@ -499,6 +598,32 @@ foreach inst $srams {
         $tap setLocation {*}[$driver getLocation]
         [$tap findITerm A] connect $tree_net
         puts [format "Clock tree: %s outside its window, %.1f ps from its middle" [$inst getName] $miss]
+
+        # Delay an early tap with trim buffers at its input
+        #
+        # The buffers are made in the database like the tap itself, since
+        # insert_buffer on the tap's pin left the parasitics inconsistent
+        # (EST-0104).
+        set added 0
+        while {$arrival < $target - $sram_window && $added < 6} {
+            set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] \
+                clock_trim_sram_[$inst getId]_$added]
+            set trim_net [odb::dbNet_create $block clock_trim_sram_net_[$inst getId]_$added]
+            $trim_net setSigType CLOCK
+            set input [[$tap findITerm A] getNet]
+            [$tap findITerm A] disconnect
+            [$trim findITerm A] connect $input
+            [$trim findITerm Y] connect $trim_net
+            [$tap findITerm A] connect $trim_net
+            $trim setLocation {*}[$tap getLocation]
+            $trim setPlacementStatus PLACED
+            incr added
+            estimate_parasitics -placement
+            set arrival [insertion_delay [get_pins [$inst getName]/clk] clk FF]
+        }
+        if {$added} {
+            puts [format "Clock tree: %s tap delayed by %d trim buffers" [$inst getName] $added]
+        }
     }
     puts [format "Clock tree: %s on %s, %.1f ps at FF for a target of %.1f ps, %.1f um away" [$inst getName] \
         [$tree_net getName] $arrival $target [expr {double($distance) / $dbu}]]
