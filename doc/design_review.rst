@@ -12,8 +12,9 @@ the final netlist as well (18). Both have been through the routed runs r10
 and r11.
 The eight handshake inputs are listed as exceptions in the interface and the
 plan's budgets, and the floorplan check fails on any other input that meets
-logic before its register (19). Placing the ready inputs' first gates beside
-their pins waits for the next placement run, and 17 is open. The last column names the bench run (``+test=NAME`` in
+logic before its register (19). Placement fixes the ready inputs' first
+gates beside their pins since run r13, where they stood 1.1 to 21.2 um from
+them, and 17 is open. The last column names the bench run (``+test=NAME`` in
 ``tb/README.rst``) or the flow report that covers the finding.
 
 .. list-table::
@@ -248,3 +249,7 @@ their pins waits for the next placement run, and 17 is open. The last column nam
        failed with ``m_axis_tready`` taken out of its list and with
        ``m_axi_rlast`` added, and passes on the r10 placement, where the
        ready inputs' first gates are at most 17.4 um from their pins.
+       Placement (``flow/place.tcl``) fixes those six gates beside their
+       pins since run r13, whose placed database has them 1.1 to 21.2 um
+       away. Placement still does not follow an input through its reset
+       gate.

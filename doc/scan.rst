@@ -108,6 +108,24 @@ The first flop of each chain is the latest one, so the link from
 ``scan_in`` needs the most hold delay of the chain. Each chain has only one
 such link.
 
+In run r13 the order lengthened the links as below. On a second placement
+from the same scripts it took them from 19,977 to 25,089 um, and the flush
+passed on that tree stage database with its ``7_cts.chains``.
+
+===== =============== ===============
+chain by location     by arrival
+===== =============== ===============
+0     2,297 um        2,422 um
+1     2,911 um        3,295 um
+2     2,442 um        3,113 um
+3     2,628 um        3,191 um
+4     2,714 um        3,341 um
+5     2,276 um        2,884 um
+6     2,264 um        3,124 um
+7     2,336 um        3,068 um
+all   19,868 um       24,438 um
+===== =============== ===============
+
 Excluded and checked cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

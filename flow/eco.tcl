@@ -302,7 +302,9 @@ puts "ECO: $repeaters buffers on [dict size $slow_signal_nets] nets with slow si
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100 \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal
+unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 20
+set_dont_use $dont_use_cells
 
 # Legalize only new and resized cells
 set locked {}
@@ -324,10 +326,13 @@ eco_summary "before routing, new nets on estimated wires"
 
 # Route the whole block again from its global routes
 #
-# Routing only the changed nets beside the kept wires, on the r3 database,
-# reached 1.17 million violations within a third of the first pass. Every
-# wire is taken off instead, and the global routes, which hold every net's
-# guide, lead the router again.
+# Routing only the changed nets beside the kept wires failed in every form
+# tried (r11, r13): the router's first pass left about 2,000 spacing
+# markers on M1 and M2 that its later passes did not clear, with the kept
+# wires as stored, written again one path to a segment, or with the nets
+# near every new and moved cell taken off too. Every wire is taken off
+# instead, and the global routes, which hold every net's guide, lead the
+# router again.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

@@ -33,6 +33,10 @@ r11  b60e35c   9_eco2       +1.6      0          +1.6 (FF)     no route 0     12
 r11  b60e35c   10_final     +1.6      0          +1.6 (FF)     not read 0     122,146   15,331 cells
 r12  30fe54c   8_grt ¶      +1.6      0          +2.8          0        n/a   not read  not read
 r12  30fe54c   10_final     +1.6      0          +1.6 (FF)     not read 0     122,146   15,331 cells
+r13  3d13369   7_cts        -33.8     -3,717     -6.3          not run  n/a   not read  not read
+r13  3d13369   8_grt ¶      +18.0     0          -5.9          0        n/a   not read  not read
+r13  3d13369   9_route      not read  not read   not read      n/a      0     not read  not read
+r14  d85ee3e   7_cts        -15.1     -208       -0.8          not run  n/a   not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -90,3 +94,10 @@ Records
   whole sign-off run pass, and ``signoff run --release`` passes on the same
   files. It repeats r11 exactly; the views and the final netlist's
   throughput on its database.
+- ``r13_hold_scan_eco.rst``: the scan order from the tree, hold repair with
+  HB3xp67 and the ready inputs' first gates, through global route and
+  detailed route with twelve threads, the hold estimates against extracted
+  wires, and three failed ways of routing only the ECO's changed nets.
+- ``r14_clock_tree.rst``: what sets the clk insertion, and the shorter tree
+  judged after the tree stage, where the mean falls from 370.5 to 298.2 ps
+  on estimates and 64 port registers come late.

@@ -59,6 +59,15 @@ what = "unread_input"
 names = ["m_axi_rresp[0]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "a read response is an error when bit 1 of RRESP is set, whatever bit 0 says, and the registers are 32-bit words, so the two low address bits select nothing"
 
+# Release 1.1 targets on sign-off's own figures
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14800
+
 [power]
 workload = "test=workload"
 from_ns = "warm_window_start_ns"

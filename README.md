@@ -28,6 +28,20 @@ insertion 404.0 ps at SS (aim under 350) and skew 89.4 ps (aim about 60).
 These are the project's aims, not limits of the specification. Setup at SS
 and hold at FF each pass by 1.6 ps only.
 
+**Release 1.1 is in progress on `main`, and it is not signed off.** It is
+the same block at the same limits with fewer cells that do no function
+work. `main` now differs from release 1.0 in its flow: the tree stage
+orders the scan chains by clock arrival, hold repair before routing uses
+the kit's delay cell HB3xp67, placement fixes the ready inputs' first
+gates beside their pins, the clk tree is built shorter, and detailed
+route and the ECO take twelve threads. These changes have been run through
+the tree stage and global route (runs r13 and r14) and, for release 1.0's
+tree, through detailed route, but no run of `main` has reached the final
+database or sign-off. The targets of release 1.1 and the figures measured
+so far are in the section Release 1.1 below. `signoff/bevp.toml` judges two
+of them as goals, and both stand in `signoff/pending` with release 1.0's
+figures.
+
 ![Routed layout of run r10, which is also that of r11 and r12 (r11 only changes cell flavours, and r12 repeats r11): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
 
 ## Targets and measured results
@@ -96,13 +110,44 @@ cc35525 in run r3 unless named otherwise:
 | 16 | the SRAM rows of the clock report: 24.7 to 33.3 ps of clock slew at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT), and sign-off's clocks check, which passes in r10, r11 and r12 |
 | 17 | the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases (r10: 17.8 and 17.4 ps), and sign-off's port skew, which passes in r10, r11 and r12; late groups are still not moved |
 | 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
-| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; the placement of the ready inputs' first gates is not yet in the flow |
+| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; placement now fixes the ready inputs' first gates beside their pins, and on the r13 placed database they stand 1.1 to 21.2 um from them (r12: up to 22.9 um) |
+
+## Release 1.1
+
+Release 1.1 keeps the RTL, the die and every limit of release 1.0. Its own
+targets are set against run r12. The figures below come from runs that
+stopped before sign-off, so none of them is final, and those before
+routing rest on placement estimates.
+
+| figure | r12 (release 1.0) | 1.1 target | measured for 1.1 | run |
+|---|---|---|---|---|
+| hold cells, all classes | 12,621 | at most 4,000 | 2,553 after global route (r12 flow: 5,750) | r13, 8_grt |
+| hold cells on scan links | 8,692 | at most 1,000 | 1,096 after global route (r12 flow: 2,620) | r13, 8_grt |
+| placed cells | 122,146 | at most 114,000 | not measured | |
+| standard-cell area | 15,330.9 um2 | at most 14,800 um2 (goal) | not measured | |
+| power, workload at TT (estimate) | 102.4 mW | at most 100.0 mW (goal) | not measured | |
+| clk mean insertion, routed, SS | 404.0 ps | under 350 ps | 298.2 ps after the tree, on estimates | r14 (n3), 7_cts |
+| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 80.9 ps after the tree, on estimates | r14 (n3), 7_cts |
+| ECO stage | 7,180 s, 39 GB | under 3,600 s | routing only the changed nets failed three times; the ECO routes the whole block again | r13 |
+| detailed route | 4,767 s, 8 threads | | 3,535 s, 12 threads, 35.0 GB | r13 |
+| whole `make signoff` from a clean checkout | 5 h 10 min | under 4 h | not run | |
+
+The ECO's hold repair keeps its 20 ps margin while it routes the whole
+block again. On the r13 routed database 6,187 hold endpoints lie under
+20 ps at FF, most of them scan links, so the hold cell targets are not met
+by this flow as it stands (`runs/r13_hold_scan_eco.rst`). The shorter clk
+tree leaves 64 port registers of `u_fill` 46 to 60 ps after the clk mean
+at SS on estimates, against sign-off's 47 ps (`runs/r14_clock_tree.rst`).
 
 ## Releases
 
 | release | commit | signed off | verdicts | run |
 |---|---|---|---|---|
 | 1.0 | 30fe54c | yes | `make signoff` from a clean checkout with an empty `build/`: own checks pass, `SIGNOFF PASS bevp: 29 passed`; `signoff run --release`: `SIGNOFF PASS bevp: 29 passed` | r12, `runs/r12_release.rst` |
+
+To build release 1.0, check out its tag and run `make signoff` there
+(`git checkout v1.0`, with an empty `build/`); it needs nothing from a later
+commit. `main` builds the work towards release 1.1 with the same command.
 
 Release 1.0 is commit 30fe54c. Its `make signoff`, run once from a clean
 checkout with an empty `build/`, gave the figures of this README; the
@@ -111,7 +156,8 @@ release run's `report.json` has verdict PASS with the release bars.
 r12 database (`make views`) and read back with all twelve timing figures
 equal to sign-off's (`make views-check`, `VIEWS READ`), and the final
 netlist gives 1.0000 samples per cycle (`make netlist-throughput`).
-Commits after 30fe54c change only documents and run records.
+Commits after 30fe54c up to 33487cb change only documents and run records;
+later commits change the flow for release 1.1.
 
 ## Use
 
@@ -125,7 +171,7 @@ Commits after 30fe54c change only documents and run records.
 | `make views` | the hand-off views (`doc/handoff.rst`) |
 | `make views-check` | reads every view back with the tool that uses it and compares its timing with the sign-off run of the same database |
 | `make netlist-throughput` | the testbench's workload on the final netlist of the views, which fails without the throughput figure |
-| `make scan_flush_final` | the flush simulation of every chain through the final netlist, with the tree stage's clock gate copies |
+| `make scan_flush_final` | the flush simulation of every chain through the final netlist, with the tree stage's clock gate copies and the chain order of `7_cts.chains` |
 | `make signoff` | everything above from a clean checkout, the project's own checks (scan flush on the stitched and on the final netlist, four-state reset, floorplan and final targets, clock report), then the whole sign-off run |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
