@@ -38,7 +38,7 @@ $(FLOW_DIR)/9_route.sha: $(FLOW_DIR)/8_grt.odb FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/droute.tcl $(back_tcl))
 
 $(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/9_route.odb FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco.tcl $(back_tcl) $(flow_constraints))
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/9_eco2.sha: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco2.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
@@ -61,8 +61,8 @@ $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.sha
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/droute.tcl,9_route)
 
-# The ECO times the routed wires at three corners and routes the whole
-# block again, with the route stage's threads.
+# The ECO times the routed wires at three corners and routes the nets that
+# it changed, with the route stage's threads.
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco.tcl,9_eco)
 

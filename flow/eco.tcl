@@ -4,7 +4,7 @@
 # from placement. This stage times the routed wires as sign-off does, at
 # SS, TT and FF, mends what the estimates left (reset port buffers, clock
 # pin slew, port registers far from the clock mean, signal slew, setup and
-# hold), and routes the block again from its global routes.
+# hold), and routes only the nets that it changed.
 
 source flow/back_open.tcl
 read_db $build_dir/9_route.odb
@@ -26,19 +26,16 @@ set_wires
 # Time the routed wires through a SPEF file read for each corner
 #
 # One read_spef without a corner left hold at FF 7 ps worse than sign-off
-# on the r3 database.
-proc eco_parasitics {} {
-    global platform_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef $build_dir/reports/eco.[pid].spef
-    write_spef $spef
-    foreach corner {SS TT FF} {
-        read_spef -corner $corner $spef
-    }
-    file delete $spef
+# on the r3 database. The extraction runs in a session of its own, because
+# extract_parasitics drops the router's patches from the wires of its
+# session, and the kept wires of this one are routed beside.
+set spef $build_dir/reports/eco.[pid].spef
+exec env EXTRACT_DB=$build_dir/9_route.odb EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract_spef.tcl \
+    >@ stdout 2>@ stderr
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $spef
 }
-eco_parasitics
+file delete $spef
 
 proc eco_summary {when} {
     puts "ECO: timing $when"
@@ -62,6 +59,30 @@ est::set_parasitics_src placement
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Record the pins of every signal and clock net
+#
+# A pin counts by its cell's name, footprint, place and orientation. The
+# three threshold voltage flavours of a cell share one layout apart from
+# their implant layers, so a flavour swap leaves the net's wires good.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set routed_pins [$net getName] [net_pins $net]
+    }
 }
 global_route -start_incremental
 
@@ -294,24 +315,22 @@ puts "ECO: $repeaters buffers on [dict size $slow_signal_nets] nets with slow si
 # sizing, threshold voltage and pin swaps only, which leave every net and
 # its routed parasitics as they are.
 #
-# Routing the block again moves slack by itself: in r5 a scan-in hold path
-# with no new cell on it went from at least +8 ps in this view to -7.9 ps
-# at sign-off, at every corner. Setup and hold are repaired with 20 ps of
-# margin, which covers that change of 16 ps. The slew margin of 10% keeps
-# drivers 32 ps under the limit for the same reason.
+# Only the changed nets are routed again, so the margins cover the error
+# of the estimated new wires alone.
+set eco_setup_margin 8
+set eco_hold_margin 4
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100 \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal
-unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 20
-set_dont_use $dont_use_cells
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            && [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] eq $footprint} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -324,23 +343,42 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco.congestion.rpt
 eco_summary "before routing, new nets on estimated wires"
 
-# Route the whole block again from its global routes
-#
-# Routing only the changed nets beside the kept wires failed in every form
-# tried (r11, r13): the router's first pass left about 2,000 spacing
-# markers on M1 and M2 that its later passes did not clear, with the kept
-# wires as stored, written again one path to a segment, or with the nets
-# near every new and moved cell taken off too. Every wire is taken off
-# instead, and the global routes, which hold every net's guide, lead the
-# router again.
-set destroyed 0
+# Take the wires off every net whose pins changed, and list those nets
+set changed {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+        lappend changed $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
-puts "ECO: wires of $destroyed nets taken off"
+set channel [open $build_dir/reports/9_eco.changed_nets w]
+puts $channel [join $changed \n]
+close $channel
+puts "ECO: [llength $changed] nets changed, their wires taken off"
+
+# Drop the tree's non-default rule from every net
+#
+# The router held the kept clock wires to the rule's doubled spacing, also
+# on their tapered pin access, and left 2,072 spacing markers on M1 and M2
+# at clock gate pins and supply rails that it could not clear (r13). The
+# kept wires already keep that spacing where it was routed, and the few
+# clock nets that the ECO changes are routed at the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "ECO: non-default rule taken off $ndr_nets nets"
+
+# Route the changed nets beside the kept wires
 set drc_report $build_dir/reports/9_eco.drc.rpt
 file delete $drc_report
 set_routing_layers -signal $signal_layers -clock M5-M7

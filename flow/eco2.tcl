@@ -1,20 +1,11 @@
 # Second timing ECO round: threshold voltage swaps on the routed wires
 #
-# The first round repairs on estimated wires and routes the whole block
-# again, clock nets included. In r10 that moved slack by up to 26 ps after
-# its repair: sign-off then read setup at SS -4.3 ps on 4 endpoints and
-# hold at FF -5.6 ps on one scan link, where the first round had read +6.7
-# and +20.0 ps before its route, and cfg_clk reached the crossing flops
-# 32.6 ps before clk at SS.
-#
 # This round times the routed and extracted wires at SS, TT and FF, as
 # sign-off does, and changes only the threshold voltage of cells. The kit's
 # three flavours of a cell have one layout apart from the implant layers,
 # so no wire changes, no net is routed again and the timing read here is
-# the final timing. Routing a few changed nets beside the kept wires was
-# tried first (r11): the router read 2,027 spacing violations on M1 and M2
-# around the kept wires that did not fall in its iterations, although
-# sign-off's DRC passed the same wires in r10.
+# the final timing. It mends what the first round's estimated new wires
+# left.
 
 source flow/back_open.tcl
 read_db $build_dir/9_eco.odb

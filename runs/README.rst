@@ -36,6 +36,7 @@ r12  30fe54c   10_final     +1.6      0          +1.6 (FF)     not read 0     12
 r13  3d13369   7_cts        -33.8     -3,717     -6.3          not run  n/a   not read  not read
 r13  3d13369   8_grt ¶      +18.0     0          -5.9          0        n/a   not read  not read
 r13  3d13369   9_route      not read  not read   not read      n/a      0     not read  not read
+r13  wip §     9_eco        +8.0      0          +4.0          not read 0     not read  not read
 r14  d85ee3e   7_cts        -15.1     -208       -0.8          not run  n/a   not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
@@ -97,7 +98,9 @@ Records
 - ``r13_hold_scan_eco.rst``: the scan order from the tree, hold repair with
   HB3xp67 and the ready inputs' first gates, through global route and
   detailed route with twelve threads, the hold estimates against extracted
-  wires, and three failed ways of routing only the ECO's changed nets.
+  wires, and the ECO that routes only its changed nets: three ways failed
+  on the kept clock nets' spacing rule, and the fourth, with the rule taken
+  off, routed clean in 1,795 s.
 - ``r14_clock_tree.rst``: what sets the clk insertion, and the shorter tree
   judged after the tree stage, where the mean falls from 370.5 to 298.2 ps
   on estimates and 64 port registers come late.

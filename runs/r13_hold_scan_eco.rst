@@ -168,19 +168,69 @@ neighbours again around the new pins::
     Completing 30% with 2058 violations.
 
 The count rose with the number of nets routed beside kept wires, twice that
-of the first try at the same point, and the run was stopped. With three
-ways tried, the ECO keeps routing the whole block again (``flow/eco.tcl``),
-and so keeps its 20 ps margins, since that route moved hold slack by up to
-25.6 ps in r10. On the r13 routed database 6,187 hold endpoints lie under
-20 ps at FF (5,374 of them scan inputs), 240 under 10 ps and 28 under 4 ps.
-The ECO's hold repair may now use HB3xp67 as well.
+of the first try at the same point, and the run was stopped. A whole-block
+route would need the ECO's 20 ps margins again, since that route moved hold
+slack by up to 25.6 ps in r10: on the r13 routed database 6,187 hold
+endpoints lie under 20 ps at FF (5,374 of them scan inputs), 240 under
+10 ps and 28 under 4 ps.
+
+Where the markers stand
+-----------------------
+
+A fourth run of the first try's setup stopped the router after two passes
+and wrote its marker report (2,865 after the first pass, 2,139 after the
+second). Sorted by whether a marker touches one of the 209 changed nets:
+
+=================== ====== ============= ===========
+rule                layer  changed nets  kept nets
+=================== ====== ============= ===========
+metal spacing       M2     0             1,363
+metal spacing       M1     0             709
+cut spacing         V5     44            0
+short               M2, M3 9             0
+other               M3     11            3
+=================== ====== ============= ===========
+
+Every lasting marker is on a kept clock net of a gate copy, against its
+own gate's pin on M1 or a supply rail on M2, for example::
+
+    Metal Spacing  srcs: inst:u_front_gate.u_icg_part2 net:front_clock_part2  on Layer M1
+    Metal Spacing  srcs: net:front_clock_part2 net:VDD                        on Layer M2
+
+The tree's nets carry the non-default rule of doubled spacing, and their
+pin access was routed tapered to the default rule. Read back, the kept
+wires are held to the doubled spacing, also where they were tapered, and
+the router does not route a kept net again to clear it. The markers on
+changed nets fell between the passes, as they should.
+
+Fourth try: without the tree's rule
+-----------------------------------
+
+The ECO then took the non-default rule off every net before its route
+(834 nets), so that the kept clock wires are held to the default
+spacing, which they keep, and routed the 209 changed nets beside the kept
+wires again, with margins of 8 ps (setup) and 4 ps (hold)::
+
+    Completing 30% with 209 violations.
+    [INFO DRT-0199]   Number of violations = 814.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:10:42, elapsed time = 00:19:47, memory = 37338.44 (MB), peak = 40511.06 (MB)
+    ECO: 0 DRC markers
+    Stage 9_eco: 1795 s
+
+After the first pass no marker stood on M1 and 12 on M2, and the second
+pass cleared the rest. The whole stage took 1,795 s and 40.5 GB at most,
+against 7,180 s and about 39 GB in release 1.0. This is the ECO of
+``flow/eco.tcl`` from the commit that records it. Its database was not
+taken further in this run, so setup and hold after its route, and the
+wires that it kept, were not read.
 
 Not run
 -------
 
-The ECO that routes the whole block, the second round, the final stage,
-the project's own checks and sign-off were not run on r13's files, so its
-placed cells, area, power and hold cell count after the ECO are not known.
+The second round, the final stage, the project's own checks and sign-off
+were not run on r13's files, so its placed cells, area, power and timing
+after the ECO are not known.
 The chain order and the new tree were not run together (r14 is the new
 tree).
 
