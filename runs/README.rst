@@ -36,7 +36,7 @@ r12  30fe54c   10_final     +1.6      0          +1.6 (FF)     not read 0     12
 r13  3d13369   7_cts        -33.8     -3,717     -6.3          not run  n/a   not read  not read
 r13  3d13369   8_grt ¶      +18.0     0          -5.9          0        n/a   not read  not read
 r13  3d13369   9_route      not read  not read   not read      n/a      0     not read  not read
-r13  wip §     9_eco        +8.0      0          +4.0          not read 0     not read  not read
+r13  b112af0   9_eco §      +8.0      0          +4.0 §        not read 0     not read  not read
 r14  d85ee3e   7_cts        -15.1     -208       -0.8          not run  n/a   not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
