@@ -221,9 +221,24 @@ wires again, with margins of 8 ps (setup) and 4 ps (hold)::
 After the first pass no marker stood on M1 and 12 on M2, and the second
 pass cleared the rest. The whole stage took 1,795 s and 40.5 GB at most,
 against 7,180 s and about 39 GB in release 1.0. This is the ECO of
-``flow/eco.tcl`` from the commit that records it. Its database was not
-taken further in this run, so setup and hold after its route, and the
-wires that it kept, were not read.
+``flow/eco.tcl`` from the commit that records it.
+
+The second round (``flow/eco2.tcl``, three threads) then read the routed
+and extracted wires of that database::
+
+    ECO2: SS setup -28.28 ps, hold 22.14 ps
+    ECO2: TT setup 190.18 ps, hold 12.17 ps
+    ECO2: FF setup 265.82 ps, hold 4.52 ps
+    ECO2: max round 1, 16 endpoints under 1.0 ps
+    ECO2: clkbuf_1_1__f_g_lane\[8\].u_interp.edge_clock_part2 BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_R, g_lane[8].u_interp.cross_step[8]_reg/D max slack -7.40 to 3.46 ps
+
+Hold kept its margin at every corner, since no kept wire moved. Setup at
+SS did not: the worst endpoints are those that the ECO read before its
+repair (-28.8 ps), and its own view of +8.0 ps after repair, with the new
+nets on estimates, did not hold on the routed wires. Which of the ECO's
+changes the routed wires undid was not read. The second round brought the
+first three of the 16 endpoints to +3.5, +5.1 and +12.8 ps by slowing
+clock buffers of their capture branches, and was stopped unfinished.
 
 Not run
 -------

@@ -136,7 +136,10 @@ The ECO now routes only the nets that it changes, beside the kept wires,
 with margins of 8 ps for setup and 4 ps for hold. It does so since the
 tree's non-default rule is taken off every net first: three earlier ways
 left about 2,000 spacing markers on the kept clock nets
-(`runs/r13_hold_scan_eco.rst`). In r13 it added 16 hold buffers. The
+(`runs/r13_hold_scan_eco.rst`). In r13 it added 16 hold buffers, and
+hold held at +4.5 ps at FF on the routed wires, but setup at SS came back
+at -28.3 ps, as before its repair, which the second round began to mend
+by clock flavour swaps. The
 shorter clk tree leaves 64 port registers of `u_fill` 46 to 60 ps after
 the clk mean at SS on estimates, against sign-off's 47 ps
 (`runs/r14_clock_tree.rst`).
