@@ -193,7 +193,11 @@ sign-off run. From a clean clone of b60e35c it took 31 min 22 s with
 an empty HOME, pinned to three cores beside two sign-off runs, and from a
 clean clone of 30fe54c 26 min 58 s with an empty HOME, pinned to three
 cores beside the first stages of r12, and from a clean clone of 14e33e5
-21 min 32 s with an empty HOME, pinned to twelve cores.
+21 min 32 s with an empty HOME, pinned to twelve cores. From a clean clone
+of 6591002, with the new placement of the ready inputs' first gates, it
+passed in 35 min 36 s with an empty HOME, pinned to three cores beside the
+ECO runs of r13; the commits after it change the ECO scripts, the ECO's
+lines of `flow/back.mk` and documents.
 The back end after placement takes about four and a half hours and is not
 part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
