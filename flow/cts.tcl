@@ -354,6 +354,201 @@ proc group_arrivals {} {
 }
 set target [group_arrivals]
 
+# Tap a net of the tree for a clock pin
+#
+# Each candidate is {distance net driver arrival}. The tap buffer goes
+# beside the driver of the nearest net whose arrival plus the tap's delay
+# falls between low and high at the pin, and the delay is learnt again from
+# each try. Returns the arrival ("" when no try fell in the window), the
+# candidate taken and the tries that missed, each {candidate arrival}; a
+# miss is left disconnected.
+proc connect_tap {tap candidate} {
+    lassign $candidate distance tree_net driver
+    $tap setLocation {*}[$driver getLocation]
+    [$tap findITerm A] connect $tree_net
+}
+proc tap_search {tap candidates offset low high pin corner} {
+    set tries {}
+    for {set attempt 0} {$attempt < 12} {incr attempt} {
+        set chosen ""
+        foreach candidate $candidates {
+            set expected [expr {[lindex $candidate 3] + $offset}]
+            if {$expected <= $high && $expected >= $low} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            break
+        }
+        set candidates [lsearch -all -inline -not -exact $candidates $chosen]
+        connect_tap $tap $chosen
+        estimate_parasitics -placement
+        set arrival [insertion_delay $pin clk $corner]
+        set offset [expr {$arrival - [lindex $chosen 3]}]
+        if {$arrival <= $high && $arrival >= $low} {
+            return [list $arrival $chosen $tries]
+        }
+        lappend tries [list $chosen $arrival]
+        [$tap findITerm A] disconnect
+    }
+    return [list "" "" $tries]
+}
+
+# Put a trim buffer at a tap's input
+#
+# The buffers are made in the database like the taps, since insert_buffer
+# on a tap's pin left the parasitics inconsistent (EST-0104).
+proc add_trim_stage {tap name} {
+    global block trim_buffer
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] $name]
+    set trim_net [odb::dbNet_create $block ${name}_net]
+    $trim_net setSigType CLOCK
+    set input [[$tap findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$trim findITerm A] connect $input
+    [$trim findITerm Y] connect $trim_net
+    [$tap findITerm A] connect $trim_net
+    $trim setLocation {*}[$tap getLocation]
+    $trim setPlacementStatus PLACED
+}
+
+# Hang late leaf buffers from earlier nets of the tree
+#
+# The tree builder roots the clk tree at the centre of its sinks, 86 um
+# below the clk pin, and reaches the groups along the top edge through its
+# third level and three wire repeaters, back past the trunk that it came
+# down. The u_fill registers that take m_axi_rdata hung there 46 to 60 ps
+# after the clk mean at SS (run r14), where sign-off holds port registers
+# within 47 ps of the mean. A buffer that drives only groups whose mean
+# lies more than late_limit ps after the median is hung instead from the
+# nearest ungated net of the tree that brings that mean to the median,
+# through a tap buffer beside the net's driver, as the SRAMs are below. An
+# early tap gets trim buffers at its input, and groups that the move makes
+# early are trimmed with the rest. Buffers left without loads go. On the
+# r14 scan database (run r15) this moved 14 leaf buffers and took the
+# registers from 277.5-356.1 to 270.8-322.2 ps at SS after trimming, and
+# the clk port registers from 60.0 to 27.4 ps off the mean.
+set late_limit 20.0
+set late_window 10.0
+
+# Return the nets below a net of the tree, through buffers
+proc nets_below {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[nets_below [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $found
+}
+
+# Remove the buffers that drive a net with no loads, up the tree
+proc remove_unloaded {net} {
+    while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set driver [$net getFirstOutput]
+        if {[llength $loads] || $driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Find each buffer that drives only groups, with its groups' arrivals
+set parents [dict create]
+dict for {name arrival} $arrivals {
+    lassign [dict get $group_pins $name] inst input
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend parents [[$driver getInst] getName] $arrival
+    }
+}
+set late_parents {}
+dict for {name times} $parents {
+    set inst [$block findInst $name]
+    set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    if {[llength $loads] != [llength $times]} {
+        continue
+    }
+    set excess [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {$excess > $late_limit} {
+        lappend late_parents [list $name $excess]
+    }
+}
+set retaps 0
+foreach late [lsort -real -decreasing -index 1 $late_parents] {
+    lassign $late name excess
+    set inst [$block findInst $name]
+    set old_net [[$inst findITerm A] getNet]
+    set before [insertion_delay [get_pins $name/A] clk SS]
+    set goal [expr {$before - $excess}]
+    lassign [$inst getLocation] x y
+    set below [nets_below [[$inst getFirstOutput] getNet]]
+    set candidates {}
+    foreach candidate [ungated_tree_nets SS] {
+        lassign $candidate tree_net driver net_arrival
+        if {$tree_net in $below || $tree_net eq $old_net || $net_arrival eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net $driver $net_arrival]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_tap_$name]
+    set tap_net [odb::dbNet_create $block clknet_tap_$name]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $tap_net
+    $tap setPlacementStatus PLACED
+
+    # Take the nearest net that brings the input into the window, else the
+    # nearest early miss delayed by trim buffers, else keep the old net
+    lassign [tap_search $tap $candidates 20.0 [expr {$goal - $late_window}] $goal [get_pins $name/A] SS] \
+        arrival chosen tries
+    set early [lmap try $tries { expr {[lindex $try 1] < $goal ? [list [expr {$goal - [lindex $try 1]}] {*}$try] : [continue]} }]
+    if {$arrival eq "" && ![llength $early]} {
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $old_net
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        puts [format "Clock tree: %s stays, %.1f ps late, no earlier net found" $name $excess]
+        continue
+    }
+    set added 0
+    if {$arrival eq ""} {
+        lassign [lindex [lsort -real -index 0 $early] 0] miss chosen arrival
+        connect_tap $tap $chosen
+        while {$arrival < $goal - $late_window && $added < 8} {
+            add_trim_stage $tap clock_trim_tap_[$inst getId]_$added
+            incr added
+            estimate_parasitics -placement
+            set arrival [insertion_delay [get_pins $name/A] clk SS]
+        }
+    }
+    lassign $chosen distance tree_net
+    remove_unloaded $old_net
+    incr retaps
+    puts [format "Clock tree: %s hung from %s with %d trim buffers, %.1f um away, input %.1f to %.1f ps at SS for %.1f" \
+        $name [$tree_net getName] $added [expr {double($distance) / $dbu}] $before $arrival $goal]
+}
+puts "Clock tree: $retaps late buffers hung from earlier nets"
+if {$retaps} {
+    set target [group_arrivals]
+}
+
 # Delay each early group, one buffer a round
 set trim_count 0
 for {set round 0} {$round < 6} {incr round} {
@@ -549,74 +744,23 @@ foreach inst $srams {
     [$buffer findITerm A] connect $tap_net
     $tap setPlacementStatus PLACED
 
-    # Take the nearest net whose arrival plus that delay falls in the
-    # window, and learn the delay again from each try
-    set candidates {}
-    foreach candidate $tree_nets {
-        lassign $candidate tree_net driver net_arrival
-        lassign [$driver getLocation] driver_x driver_y
-        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net $driver $net_arrival]
-    }
-    set candidates [lsort -real -index 0 $candidates]
-    set offset 60.0
-    set arrival ""
-    set tries {}
-    for {set attempt 0} {$attempt < 12 && $arrival eq ""} {incr attempt} {
-        set chosen ""
-        foreach candidate $candidates {
-            lassign $candidate distance tree_net driver net_arrival
-            set expected [expr {$net_arrival + $offset}]
-            if {$expected <= $target && $expected >= $target - $sram_window} {
-                set chosen $candidate
-                break
-            }
-        }
-        if {$chosen eq ""} {
-            break
-        }
-        set candidates [lsearch -all -inline -not -exact $candidates $chosen]
-        lassign $chosen distance tree_net driver net_arrival
-        $tap setLocation {*}[$driver getLocation]
-        [$tap findITerm A] connect $tree_net
-        estimate_parasitics -placement
-        set arrival [insertion_delay [get_pins [$inst getName]/clk] clk FF]
-        set offset [expr {$arrival - $net_arrival}]
-        if {$arrival > $target || $arrival < $target - $sram_window} {
-            lappend tries [list [expr {abs($arrival - $target + $sram_window / 2)}] $chosen $arrival]
-            [$tap findITerm A] disconnect
-            set arrival ""
-        }
-    }
-
-    # Take the nearest miss when no net falls in the window
+    # Take the nearest net whose arrival plus the tap's delay falls in the
+    # window, else the nearest miss
+    lassign [tap_search $tap $candidates 60.0 [expr {$target - $sram_window}] $target \
+        [get_pins [$inst getName]/clk] FF] arrival chosen tries
     if {$arrival eq ""} {
         if {![llength $tries]} {
             error "no clk tree net can clock [$inst getName] near its target of $target ps"
         }
-        lassign [lindex [lsort -real -index 0 $tries] 0] miss chosen arrival
-        lassign $chosen distance tree_net driver net_arrival
-        $tap setLocation {*}[$driver getLocation]
-        [$tap findITerm A] connect $tree_net
+        set misses [lmap try $tries { list [expr {abs([lindex $try 1] - $target + $sram_window / 2)}] {*}$try }]
+        lassign [lindex [lsort -real -index 0 $misses] 0] miss chosen arrival
+        connect_tap $tap $chosen
         puts [format "Clock tree: %s outside its window, %.1f ps from its middle" [$inst getName] $miss]
 
         # Delay an early tap with trim buffers at its input
-        #
-        # The buffers are made in the database like the tap itself, since
-        # insert_buffer on the tap's pin left the parasitics inconsistent
-        # (EST-0104).
         set added 0
         while {$arrival < $target - $sram_window && $added < 6} {
-            set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] \
-                clock_trim_sram_[$inst getId]_$added]
-            set trim_net [odb::dbNet_create $block clock_trim_sram_net_[$inst getId]_$added]
-            $trim_net setSigType CLOCK
-            set input [[$tap findITerm A] getNet]
-            [$tap findITerm A] disconnect
-            [$trim findITerm A] connect $input
-            [$trim findITerm Y] connect $trim_net
-            [$tap findITerm A] connect $trim_net
-            $trim setLocation {*}[$tap getLocation]
-            $trim setPlacementStatus PLACED
+            add_trim_stage $tap clock_trim_sram_[$inst getId]_$added
             incr added
             estimate_parasitics -placement
             set arrival [insertion_delay [get_pins [$inst getName]/clk] clk FF]
@@ -625,6 +769,7 @@ foreach inst $srams {
             puts [format "Clock tree: %s tap delayed by %d trim buffers" [$inst getName] $added]
         }
     }
+    lassign $chosen distance tree_net
     puts [format "Clock tree: %s on %s, %.1f ps at FF for a target of %.1f ps, %.1f um away" [$inst getName] \
         [$tree_net getName] $arrival $target [expr {double($distance) / $dbu}]]
 }
