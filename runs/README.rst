@@ -38,6 +38,7 @@ r13  3d13369   8_grt ¶      +18.0     0          -5.9          0        n/a   n
 r13  3d13369   9_route      not read  not read   not read      n/a      0     not read  not read
 r13  b112af0   9_eco §      +8.0      0          +4.0 §        not read 0     not read  not read
 r14  d85ee3e   7_cts        -15.1     -208       -0.8          not run  n/a   not read  not read
+r15  4190c9d ° 7_cts        -13.8     -132       -2.6          not run  n/a   not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -49,6 +50,8 @@ global route stage's own closing report, equal to r10's line for line.
 \* synthesized count; the placed count was not recorded. \** Liberty area of the
 first mapping, macros included. † The commits of r0 and r0b were not
 recorded with the runs; these are the newest RTL commits before each run.
+° r15 ran the text of 4190c9d before its tap search was shared with the
+SRAM taps (same rule; the trim nets were renamed).
 
 Records
 -------
@@ -100,7 +103,13 @@ Records
   detailed route with twelve threads, the hold estimates against extracted
   wires, and the ECO that routes only its changed nets: three ways failed
   on the kept clock nets' spacing rule, and the fourth, with the rule taken
-  off, routed clean in 1,795 s.
+  off, routed clean in 1,795 s; why its setup repair did not hold, and
+  the second round that closed setup (+2.5 ps at SS) by flavour swaps.
 - ``r14_clock_tree.rst``: what sets the clk insertion, and the shorter tree
   judged after the tree stage, where the mean falls from 370.5 to 298.2 ps
   on estimates and 64 port registers come late.
+- ``r15_late_leaves.rst``: why the ``u_fill`` port registers came late
+  (the tree runs from the pin down to its root and back up), and the tree
+  stage that hangs late leaf buffers from earlier tree nets: skew 80.9 to
+  47.4 ps and the clk port registers 60.0 to 27.4 ps off the mean at SS, on
+  estimates.

@@ -235,16 +235,53 @@ and extracted wires of that database::
 Hold kept its margin at every corner, since no kept wire moved. Setup at
 SS did not: the worst endpoints are those that the ECO read before its
 repair (-28.8 ps), and its own view of +8.0 ps after repair, with the new
-nets on estimates, did not hold on the routed wires. Which of the ECO's
-changes the routed wires undid was not read. The second round brought the
-first three of the 16 endpoints to +3.5, +5.1 and +12.8 ps by slowing
-clock buffers of their capture branches, and was stopped unfinished.
+nets on estimates, did not hold on the routed wires.
+
+The cause lies in the ECO's own view. The second round reads the same
+database, ``9_eco.odb``, cell for cell, so the two views differ only in
+the parasitics of the nets that the ECO touched: estimated from placement
+in the ECO, extracted from the routed wires in the second round. The
+resizer re-estimates every net of a cell that it resizes, and the setup
+repair resized seven cells (read by comparing the masters of
+``9_route.odb`` and ``9_eco.odb``)::
+
+    _096082_   AO21x1_ASAP7_75t_SL -> AO21x2_ASAP7_75t_SL
+    _100292_   AND2x2_ASAP7_75t_SL -> AND2x4_ASAP7_75t_SL
+    _113533_   NOR2x1_ASAP7_75t_L  -> NOR2x1_ASAP7_75t_SL
+    _113675_   AO21x1_ASAP7_75t_L  -> AO21x1_ASAP7_75t_SL
+    place20325 BUFx3_ASAP7_75t_SL  -> BUFx4f_ASAP7_75t_SL
+    place22204 BUFx6f_ASAP7_75t_L  -> BUFx6f_ASAP7_75t_SL
+    place22582 BUFx5_ASAP7_75t_SL  -> BUFx6f_ASAP7_75t_L
+
+On the same cells the routed wires give back -28.3 ps, so the 36.8 ps
+that the repair reported came from estimated wires standing in for routed
+ones on the nets that it touched, not from the cells. Which of the seven
+cells lie on the cross_step paths was not read. The second round does not have
+this error, since it changes flavours only and reads the extracted wires
+again after each swap.
+
+The second round ran to its end in 952 s. It slowed clock buffers of the
+capture branches and changed 11 cells' flavour::
+
+    ECO2: delaybuf_11_clk BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_R, g_lane[8].u_interp.cross_step[8]_reg/D max slack -28.28 to -16.41 ps
+    ECO2: max round 2, 0 endpoints under 1.0 ps
+    ECO2: 11 cells changed flavour
+    ECO2: timing after, routed wires
+    ECO2: SS setup 2.53 ps, hold 9.69 ps
+    ECO2: TT setup 190.23 ps, hold 9.36 ps
+    ECO2: FF setup 265.86 ps, hold 3.90 ps
+    ECO2: SS cfg_clk mean less clk mean at the crossing flops -20.5 ps
+    ECO2: FF cfg_clk mean less clk mean at the crossing flops -11.9 ps
+    Stage 9_eco2: 952 s
+
+An earlier note of this record said that the round was stopped
+unfinished; its log shows that it finished at 06:59 UTC.
 
 Not run
 -------
 
-The second round, the final stage, the project's own checks and sign-off
-were not run on r13's files, so its placed cells, area, power and timing
+The final stage, the project's own checks and sign-off were not run on
+r13's files, so its placed cells, area, power and timing
 after the ECO are not known.
 The chain order and the new tree were not run together (r14 is the new
 tree).
