@@ -428,9 +428,13 @@ proc add_trim_stage {tap name} {
 # early are trimmed with the rest. Buffers left without loads go. On the
 # r14 scan database (run r15) this moved 14 leaf buffers and took the
 # registers from 277.5-356.1 to 270.8-322.2 ps at SS after trimming, and
-# the clk port registers from 60.0 to 27.4 ps off the mean.
+# the clk port registers from 60.0 to 27.4 ps off the mean. On the
+# placement of run r16 the fallback to early nets took the clk port
+# registers from 44.7 to 24.3 ps off the mean at SS after trimming (run
+# r17, estimates).
 set late_limit 20.0
 set late_window 10.0
+set late_reach 120.0
 
 # Return the nets below a net of the tree, through buffers
 proc nets_below {net} {
@@ -519,6 +523,36 @@ foreach late [lsort -real -decreasing -index 1 $late_parents] {
     lassign [tap_search $tap $candidates 20.0 [expr {$goal - $late_window}] $goal [get_pins $name/A] SS] \
         arrival chosen tries
     set early [lmap try $tries { expr {[lindex $try 1] < $goal ? [list [expr {$goal - [lindex $try 1]}] {*}$try] : [continue]} }]
+
+    # With no net near the window, try the early nets within late_reach um,
+    # latest first, then the nearest early one, until one brings the input
+    # before the goal, learning the tap's delay from each try. Without this, a leaf with only the trunk and the
+    # upper levels early enough stayed late: on the placement of run r16,
+    # the leaf of the u_fill gate copies stayed 47.1 ps late.
+    if {$arrival eq "" && ![llength $early]} {
+        set early_nets [lmap candidate $candidates { expr {[lindex $candidate 3] < $goal - $late_window ? $candidate : [continue]} }]
+        set reach [lmap candidate $early_nets { expr {[lindex $candidate 0] <= $late_reach * $dbu ? $candidate : [continue]} }]
+        set fallbacks [concat [lsort -real -decreasing -index 3 $reach] [lrange $early_nets 0 0]]
+        set offset 20.0
+        set tried 0
+        foreach fallback $fallbacks {
+            if {[lindex $fallback 3] + $offset >= $goal} {
+                continue
+            }
+            if {[incr tried] > 8} {
+                break
+            }
+            connect_tap $tap $fallback
+            estimate_parasitics -placement
+            set try_arrival [insertion_delay [get_pins $name/A] clk SS]
+            [$tap findITerm A] disconnect
+            if {$try_arrival < $goal} {
+                set early [list [list [expr {$goal - $try_arrival}] $fallback $try_arrival]]
+                break
+            }
+            set offset [expr {$try_arrival - [lindex $fallback 3]}]
+        }
+    }
     if {$arrival eq "" && ![llength $early]} {
         [$inst findITerm A] disconnect
         [$inst findITerm A] connect $old_net
