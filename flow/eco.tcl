@@ -182,18 +182,30 @@ puts "ECO: $split clock buffers for [dict size $slow_nets] nets with slow clock 
 # Bring port registers nearer the clock mean
 #
 # Sign-off allows the registers on port paths 5% of the period (47 ps) from
-# the mean arrival of their clock at every corner. A register that is more
-# than 44 ps late moves to the input net of its leaf buffer, one stage
-# earlier; one that is as early gets a buffer of its own. A first try at
-# 36 ps moved 57 read data registers onto one net, which then drove 63
-# loads, so at most two registers join any net.
+# the mean arrival of their clock at every corner. A late register's group
+# moves first: the clock gate above its leaf buffer, or the leaf buffer of
+# an ungated register, takes its clock from the input net of the buffer
+# that drives it, one stage earlier. In r16, 80 u_fill registers under
+# three gate copies came 61 to 66 ps late on the routed wires, and moving
+# two registers a net brought in six of them. A register that is still
+# more than 40 ps late then moves to the input net of its leaf buffer, one
+# stage earlier; one that is as early gets a buffer of its own. A first try
+# at 36 ps moved 57 read data registers onto one net, which then drove 63
+# loads, so at most two registers join any net. Single registers move from
+# 40 ps on, since in run r18 the group moves left no register over 44 ps in
+# this view, and the latest cfg_clk port register 47.5 ps late on the
+# routed wires.
 set port_bound 44.0
-set joined {}
-foreach clock {clk cfg_clk} {
+set port_single_bound 40.0
+
+# Return the port registers of a clock with their latest and earliest
+# offsets from the clock's mean at SS, TT and FF
+proc port_offsets {clock} {
     set all_pins [dict values [dict get [clock_sinks $clock] flops]]
     foreach corner {SS TT FF} {
         lassign [insertion_summary $all_pins $clock $corner] least mean($corner) most
     }
+    set found {}
     foreach pin [port_registers $clock] {
         set offsets {}
         foreach corner {SS TT FF} {
@@ -203,11 +215,72 @@ foreach clock {clk cfg_clk} {
             }
             lappend offsets [expr {$delay - $mean($corner)}]
         }
-        set late [tcl::mathfunc::max {*}$offsets]
-        set early [tcl::mathfunc::min {*}$offsets]
+        lappend found [list $pin [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$offsets]]
+    }
+    return $found
+}
+
+# Return the clock input of a late register's group: the clock gate within
+# two buffers above it, else the leaf buffer that drives it
+proc group_head {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+        return ""
+    }
+    set inst $leaf
+    for {set level 0} {$level < 2} {incr level} {
+        set above [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$above eq "NULL"} {
+            break
+        }
+        set inst [$above getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+    }
+    return [$leaf findITerm A]
+}
+
+set heads {}
+foreach clock {clk cfg_clk} {
+    foreach entry [port_offsets $clock] {
+        lassign $entry pin late early
+        if {$late <= $port_bound} {
+            continue
+        }
+        set head [group_head [sta::sta_to_db_pin $pin]]
+        if {$head eq "" || [dict exists $heads [[$head getInst] getName]]} {
+            continue
+        }
+        set net [$head getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        dict set heads [[$head getInst] getName] 1
+        $head disconnect
+        $head connect $upper
+        puts [format "ECO: group of port register %s (%.1f ps late) moved, %s/%s from %s to %s" \
+            [get_full_name $pin] $late [[$head getInst] getName] [[$head getMTerm] getName] [$net getName] [$upper getName]]
+    }
+}
+
+set joined {}
+foreach clock {clk cfg_clk} {
+    foreach entry [port_offsets $clock] {
+        lassign $entry pin late early
         set name [get_full_name $pin]
         set iterm [sta::sta_to_db_pin $pin]
-        if {$late > $port_bound} {
+        if {$late > $port_single_bound} {
             set net [$iterm getNet]
             set driver [$net getFirstOutput]
             set driver_inst [$driver getInst]
@@ -245,9 +318,15 @@ foreach clock {clk cfg_clk} {
 # 320 ps, which was left from r3 on. Each input pin is read here, and a net
 # with a pin over 280 ps (40 ps below the limit, for the change that routing
 # again brings) gets a buffer for its far loads: at their centre if they
-# lie within 40 um of the driver, else half way, as a repeater.
+# lie within 40 um of the driver, else half way, as a repeater. A net with
+# more than four far loads gets the strongest buffer: in r16 a BUFx4f took
+# 36 far loads of a net on the worst setup path, and drove their 52.9 fF
+# at 87.6 ps of slew with 40.7 ps of delay, and setup at SS went from
+# -25.7 ps before the ECO to -41.4 ps after it on the routed wires.
 set signal_slew_bound 280.0
 set signal_buffer BUFx4f_ASAP7_75t_SL
+set strong_signal_buffer BUFx12f_ASAP7_75t_SL
+set strong_far_loads 4
 set slow_signal_nets {}
 foreach pin [get_pins -filter "direction==input" */*] {
     set slew [get_property $pin slew_max]
@@ -298,7 +377,8 @@ dict for {name net} $slow_signal_nets {
     }
     incr repeaters
     set pins [lmap iterm $far { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -load_pins $pins -buffer_cell $signal_buffer \
+    set buffer_cell [expr {[llength $far] > $strong_far_loads ? $strong_signal_buffer : $signal_buffer}]
+    insert_buffer -load_pins $pins -buffer_cell $buffer_cell \
         -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
         -buffer_name eco_repeater_$repeaters -net_name eco_repeated_$repeaters
     puts [format "ECO: %d far loads of %s, %.0f um from the driver, on a buffer at (%.1f, %.1f) um" \
