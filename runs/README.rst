@@ -39,6 +39,12 @@ r13  3d13369   9_route      not read  not read   not read      n/a      0     no
 r13  b112af0   9_eco §      +8.0      0          +4.0 §        not read 0     not read  not read
 r14  d85ee3e   7_cts        -15.1     -208       -0.8          not run  n/a   not read  not read
 r15  4190c9d ° 7_cts        -13.8     -132       -2.6          not run  n/a   not read  not read
+r16  4190c9d   7_cts        +5.8      0          -1.4          not run  n/a   110,650   not read
+r16  4190c9d   8_grt        +21.2     0          +10.0         0        n/a   111,654   not read
+r16  4190c9d   9_eco        -41.4     not read   +1.7 (FF)     not read 0     111,749   14,583 cells
+r17  b2396c5   7_cts        +5.8      0          -1.1          not run  n/a   not read  not read
+r17  b2396c5   8_grt        +20.0     0          +4.9          0        n/a   not read  not read
+r18  4b57b49 ⁑ 9_eco        -24.1     not read   not read      not read 0     not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -52,6 +58,10 @@ first mapping, macros included. † The commits of r0 and r0b were not
 recorded with the runs; these are the newest RTL commits before each run.
 ° r15 ran the text of 4190c9d before its tap search was shared with the
 SRAM taps (same rule; the trim nets were renamed).
+⁑ r18 ran the ECO of 4b57b49 on r16's routed database, before its
+single-register bound went from 44 to 40 ps; eight threads. The r16 9_eco
+row is the second round's first reading on extracted wires; its cell
+count is the final target check's kind (macros, taps and fill left out).
 
 Records
 -------
@@ -113,3 +123,8 @@ Records
   stage that hangs late leaf buffers from earlier tree nets: skew 80.9 to
   47.4 ps and the clk port registers 60.0 to 27.4 ps off the mean at SS, on
   estimates.
+- ``r16_back_end.rst``: ``make signoff`` of 4190c9d through the ECO, its
+  stage times, hold cells by class and by their slack without them,
+  cells, area and power by group, why setup fell in the ECO and why 80
+  port registers came late, and runs r17 (the tree stage's fallback, to
+  global route) and r18 (the new ECO on r16's routed database).

@@ -1,5 +1,5 @@
 Run r15: late leaf buffers hung from earlier tree nets, judged after the tree stage
-===============================================================================
+===================================================================================
 
 Run r14's tree (``build/n3``) left 64 clk port registers of ``u_fill``
 (``m_axi_rdata``) 46 to 60 ps after the clk mean at SS on estimates, where

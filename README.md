@@ -30,17 +30,21 @@ and hold at FF each pass by 1.6 ps only.
 
 **Release 1.1 is in progress on `main`, and it is not signed off.** It is
 the same block at the same limits with fewer cells that do no function
-work. `main` now differs from release 1.0 in its flow: the tree stage
-orders the scan chains by clock arrival, hold repair before routing uses
-the kit's delay cell HB3xp67, placement fixes the ready inputs' first
-gates beside their pins, the clk tree is built shorter, and detailed
-route and the ECO take twelve threads and routes only the nets that it changes.
-These changes have been run through the tree stage and global route (runs
-r13 and r14) and, for release 1.0's tree, through detailed route and the
-ECO, but no run of `main` has reached the final database or sign-off. The targets of release 1.1 and the figures measured
-so far are in the section Release 1.1 below. `signoff/bevp.toml` judges two
-of them as goals, and both stand in `signoff/pending` with release 1.0's
-figures.
+work. `main` differs from release 1.0 in its flow: the tree stage orders
+the scan chains by clock arrival, hold repair before routing uses the
+kit's delay cell HB3xp67, placement fixes the ready inputs' first gates
+beside their pins, the clk tree is built shorter and hangs late leaf
+buffers from earlier tree nets, detailed route and the ECO take twelve
+threads, and the ECO routes only the nets that it changes. Run r16 took
+`make signoff` of 4190c9d through the ECO: 1,884 hold cells, 111,749
+standard cells, 14,583 um2 of cell area and 100.64 mW (estimate), but 80
+port registers of `u_fill` came 61 to 66 ps after the clk mean on the
+routed wires, against sign-off's 47 ps, and setup at SS after the ECO read
+-41.4 ps, so r16 was not taken to sign-off. The commits after it answer
+both; they have been run on r16's databases but not through a whole run.
+The targets of release 1.1 and the figures measured so far are in the
+section Release 1.1 below. `signoff/bevp.toml` judges two of them as
+goals, and both stand in `signoff/pending`.
 
 ![Routed layout of run r10, which is also that of r11 and r12 (r11 only changes cell flavours, and r12 repeats r11): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
 
@@ -115,34 +119,51 @@ cc35525 in run r3 unless named otherwise:
 ## Release 1.1
 
 Release 1.1 keeps the RTL, the die and every limit of release 1.0. Its own
-targets are set against run r12. The figures below come from runs that
-stopped before sign-off, so none of them is final, and those before
-routing rest on placement estimates.
+targets are set against run r12. No run of 1.1 has reached sign-off, so
+none of the figures below is final; those before routing rest on
+placement estimates, and the power is an estimate since the SRAMs have
+typical views only.
 
 | figure | r12 (release 1.0) | 1.1 target | measured for 1.1 | run |
 |---|---|---|---|---|
-| hold cells, all classes | 12,621 | at most 4,000 | 2,553 after global route (r12 flow: 5,750) | r13, 8_grt |
-| hold cells on scan links | 8,692 | at most 1,000 | 1,096 after global route (r12 flow: 2,620) | r13, 8_grt |
-| placed cells | 122,146 | at most 114,000 | not measured | |
-| standard-cell area | 15,330.9 um2 | at most 14,800 um2 (goal) | not measured | |
-| power, workload at TT (estimate) | 102.4 mW | at most 100.0 mW (goal) | not measured | |
-| clk mean insertion, routed, SS | 404.0 ps | under 350 ps | 298.2 ps after the tree, on estimates | r14 (n3), 7_cts |
-| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 80.9 ps after the tree, on estimates | r14 (n3), 7_cts |
-| ECO stage | 7,180 s, 39 GB | under 3,600 s | 1,795 s, 40.5 GB, 0 markers, routing only the 209 changed nets once the tree's spacing rule is off the kept clock nets | r13, ECO fourth try |
-| detailed route | 4,767 s, 8 threads | | 3,535 s, 12 threads, 35.0 GB | r13 |
-| whole `make signoff` from a clean checkout | 5 h 10 min | under 4 h | not run | |
+| hold cells, all classes | 12,621 | at most 4,000 | 1,884 after the ECO | 4190c9d, r16, `scripts/hold_buffers.tcl` on 9_eco |
+| hold cells on scan links | 8,692 | at most 1,000 | 759 after the ECO | 4190c9d, r16, 9_eco |
+| placed cells | 122,146 | at most 114,000 | 111,749 after the ECO | 4190c9d, r16, 9_eco, counted as the final target check counts |
+| standard-cell area | 15,330.9 um2 | at most 14,800 um2 (goal) | 14,583 um2 | 4190c9d, r16, `signoff run --only placement,power,goals` on 9_eco |
+| power, workload at TT (estimate) | 102.4 mW | at most 100.0 mW (goal) | 100.64 mW: missed by 0.64 mW | 4190c9d, r16, the same sign-off run |
+| clk mean insertion, routed, SS | 404.0 ps | under 350 ps | 278.2 ps | 4b57b49's ECO on r16's routed database, r18 part two |
+| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 65.5 ps: 0.5 ps over | the same |
+| ECO stage | 7,180 s, 39 GB | under 3,600 s | 1,260 s, 39.3 GB, 12 threads, 202 nets routed, 0 markers | 4190c9d, r16 |
+| detailed route | 4,767 s, 8 threads | | 2,834 s, 12 threads, 34.2 GB, 0 markers | 4190c9d, r16 |
+| whole `make signoff` from a clean checkout | 5 h 10 min | under 4 h | not run to its end: r16 was stopped in the second round | |
 
-The ECO now routes only the nets that it changes, beside the kept wires,
-with margins of 8 ps for setup and 4 ps for hold. It does so since the
-tree's non-default rule is taken off every net first: three earlier ways
-left about 2,000 spacing markers on the kept clock nets
-(`runs/r13_hold_scan_eco.rst`). In r13 it added 16 hold buffers, and
-hold held at +4.5 ps at FF on the routed wires, but setup at SS came back
-at -28.3 ps, as before its repair, which the second round began to mend
-by clock flavour swaps. The
-shorter clk tree leaves 64 port registers of `u_fill` 46 to 60 ps after
-the clk mean at SS on estimates, against sign-off's 47 ps
-(`runs/r14_clock_tree.rst`).
+Run r16 (`runs/r16_back_end.rst`) took `make signoff` of 4190c9d through
+the ECO. Two faults stopped it short of sign-off, and the commits after it
+answer each, measured on r16's databases but not yet in a whole run:
+
+- **Port registers.** The tree stage left the leaf of the `u_fill` gate
+  copies late, since no tree net lay in its window, and on the routed
+  wires 80 of their port registers came 61 to 66 ps after the clk mean,
+  against sign-off's 47 ps. The ECO moved two a net. b2396c5 lets the
+  tree stage try the early nets (run r17: clk port registers 22.4 ps off
+  the mean after global route, on estimates), and 4b57b49 lets the ECO
+  move a late register's clock gate or leaf buffer one stage up (run r18:
+  41.0 ps at SS on routed wires; the latest cfg_clk port register read
+  47.5 ps, so single registers now move from 40 ps, which was not run).
+- **Setup in the ECO.** Its slew step put one BUFx4f before 36 far loads
+  of a net on the worst path, and setup at SS after the ECO read -41.4 ps
+  against -25.7 ps before it. 4b57b49 gives such nets a BUFx12f; with
+  both changes the ECO left -24.1 ps (r18), for the second round's flavour
+  swaps to mend.
+
+The power goal is missed by 0.64 mW. Of the 15.0 mW in the clock network,
+8.5 mW is in 1,144 BUFx12 leaf buffers under the clock gate copies and
+1.4 mW in 358 trim buffers; the 1,884 hold buffers draw 0.07 mW. Read at FF
+on extracted wires without their buffers, 610 of the scan-link hold
+buffers and 192 of the others stand on chains that would meet hold
+anyway. The ECO's own setup view has been optimistic in every run since
+r13, because the nets it touches are timed on estimates
+(`runs/r13_hold_scan_eco.rst`).
 
 ## Releases
 
