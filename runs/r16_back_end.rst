@@ -233,7 +233,15 @@ Part two moved three gate copies and one cfg_clk repeater::
     ECO: 0 DRC markers
     Stage 9_eco: 1772 s
 
-and no port register was left over 44 ps in its own view.
+and no port register was left over 44 ps in its own view. The second
+round's first reading of part two's database (three threads)::
+
+    ECO2: SS setup -24.10 ps, hold 15.46 ps
+    ECO2: TT setup 199.34 ps, hold 11.35 ps
+    ECO2: FF setup 278.89 ps, hold 2.04 ps
+    ECO2: max round 1, 51 endpoints under 1.0 ps
+
+against 151 endpoints on r16's own ECO database.
 
 =================================== ========== ========== ==========
 figure, routed and extracted        r16        r18 part 1 r18 part 2
