@@ -36,7 +36,8 @@ kit's delay cell HB3xp67, placement fixes the ready inputs' first gates
 beside their pins, the clk tree is built shorter and hangs late leaf
 buffers from earlier tree nets, detailed route and the ECO take twelve
 threads, and the ECO routes only the nets that it changes. Run r16 took
-`make signoff` of 4190c9d through the ECO: 1,884 hold cells, 111,749
+`make signoff` of 4190c9d through the ECO (its first four stages copied
+from an earlier build whose stamps were equal): 1,884 hold cells, 111,749
 standard cells, 14,583 um2 of cell area and 100.64 mW (estimate), but 80
 port registers of `u_fill` came 61 to 66 ps after the clk mean on the
 routed wires, against sign-off's 47 ps, and setup at SS after the ECO read
@@ -155,6 +156,8 @@ answer each, measured on r16's databases but not yet in a whole run:
   against -25.7 ps before it. 4b57b49 gives such nets a BUFx12f; with
   both changes the ECO left -24.1 ps (r18), for the second round's flavour
   swaps to mend.
+
+![Layout of run r16 after the ECO (9_eco, 4190c9d): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r16_layout.png)
 
 The power goal is missed by 0.64 mW. Of the 15.0 mW in the clock network,
 8.5 mW is in 1,144 BUFx12 leaf buffers under the clock gate copies and
