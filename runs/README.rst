@@ -45,6 +45,7 @@ r16  4190c9d   9_eco        -41.4     not read   +1.7 (FF)     not read 0     11
 r17  b2396c5   7_cts        +5.8      0          -1.1          not run  n/a   not read  not read
 r17  b2396c5   8_grt        +20.0     0          +4.9          0        n/a   not read  not read
 r18  4b57b49 ⁑ 9_eco        -24.1     not read   +2.0 (FF)     not read 0     not read  not read
+r18  4b57b49 ⁑ 9_eco2       -19.2     not read   +2.0 (FF)     no route 0     not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,

@@ -241,7 +241,27 @@ round's first reading of part two's database (three threads)::
     ECO2: FF setup 278.89 ps, hold 2.04 ps
     ECO2: max round 1, 51 endpoints under 1.0 ps
 
-against 151 endpoints on r16's own ECO database.
+against 151 endpoints on r16's own ECO database. The round then ran to
+its end in 1,917 s, with nine flavour swaps::
+
+    ECO2: max round 2, 11 endpoints under 1.0 ps
+    ECO2: max round 2 made no step
+    ECO2: timing after, routed wires
+    ECO2: SS setup -19.15 ps, hold 13.67 ps
+    ECO2: TT setup 200.66 ps, hold 8.50 ps
+    ECO2: FF setup 278.89 ps, hold 2.04 ps
+    ECO2: endpoints remain under the margins, see the rounds above
+    Stage 9_eco2: 1917 s
+
+Setup at SS stays 19.15 ps short on eleven endpoints, the product
+registers of ``g_lane[0].u_pool``. Their paths start at
+``g_lane[7].u_pool.cell_done_reg`` and cross the die: after the ECO the
+repeater ``eco_repeater_325856`` (BUFx12f, 36 loads, 52.6 fF) feeds
+``clone22661``, whose input wire and cell take 129.4 ps. The same paths
+read +21 ps after global route on estimates and -25.7 ps on the routed
+wires before the ECO, so the estimates miss this long broadcast by about
+46 ps, and neither the ECO's sizing on estimated new nets nor the second
+round's swaps close it.
 
 =================================== ========== ========== ==========
 figure, routed and extracted        r16        r18 part 1 r18 part 2

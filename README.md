@@ -133,7 +133,7 @@ typical views only.
 | standard-cell area | 15,330.9 um2 | at most 14,800 um2 (goal) | 14,583 um2 | 4190c9d, r16, `signoff run --only placement,power,goals` on 9_eco |
 | power, workload at TT (estimate) | 102.4 mW | at most 100.0 mW (goal) | 100.64 mW: missed by 0.64 mW | 4190c9d, r16, the same sign-off run |
 | clk mean insertion, routed, SS | 404.0 ps | under 350 ps | 278.2 ps | 4b57b49's ECO on r16's routed database, r18 part two |
-| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 65.5 ps: 0.5 ps over | the same |
+| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 65.5 ps: 0.5 ps over (r17's tree, not routed: 41.7 ps on estimates against r16's 60.1) | the same |
 | ECO stage | 7,180 s, 39 GB | under 3,600 s | 1,260 s, 39.3 GB, 12 threads, 202 nets routed, 0 markers | 4190c9d, r16 |
 | detailed route | 4,767 s, 8 threads | | 2,834 s, 12 threads, 34.2 GB, 0 markers | 4190c9d, r16 |
 | whole `make signoff` from a clean checkout | 5 h 10 min | under 4 h | not run to its end: r16 was stopped in the second round | |
@@ -154,8 +154,16 @@ answer each, measured on r16's databases but not yet in a whole run:
 - **Setup in the ECO.** Its slew step put one BUFx4f before 36 far loads
   of a net on the worst path, and setup at SS after the ECO read -41.4 ps
   against -25.7 ps before it. 4b57b49 gives such nets a BUFx12f; with
-  both changes the ECO left -24.1 ps (r18), for the second round's flavour
-  swaps to mend.
+  both changes the ECO left -24.1 ps (r18), and the second round's flavour
+  swaps then reached -19.2 ps and could make no further step. Hold met
+  every corner (+2.0 ps at FF).
+
+**Still open before a whole run can pass:** eleven product registers of
+`g_lane[0].u_pool` miss setup at SS by up to 19.2 ps on r16's placement.
+Their paths start at `g_lane[7].u_pool.cell_done_reg` and cross the die;
+they read +21 ps after global route on estimates and -25.7 ps on the
+routed wires before the ECO, so this broadcast needs mending before
+detailed routing, where the estimates miss it by about 46 ps.
 
 ![Layout of run r16 after the ECO (9_eco, 4190c9d): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r16_layout.png)
 
