@@ -14,8 +14,7 @@ committed thread counts: four threads for the tree stage and global route
 The run was not taken to sign-off. The routed wires put 80 port registers
 of ``u_fill`` 61 to 66 ps after the clk mean, where sign-off allows 47 ps,
 and the second round (``9_eco2``) had 151 setup endpoints under its margin
-and was still stepping after 40 minutes when this record was written; it
-was stopped with the session. The figures below come from the stage logs,
+and still 115 after 2 h 18 min and 30 flavour swaps, when it was stopped. The figures below come from the stage logs,
 the project's scripts on the stage databases, and one ``signoff run --only
 placement,power,goals`` on ``9_eco.odb`` with its own ``--out``.
 
@@ -27,13 +26,15 @@ stage        time      note
 ============ ========= =================================================
 5_place      1,100 s   log equal to r13's line for line, times aside
 6_scan       9 s
-7_cts        1,885 s   four threads, beside a tree stage trial on 8-11
+7_cts        1,885 s   four threads, beside a tree stage trial on three
+                       other cores
 8_grt        670 s     (r12: 830 s)
 9_route      2,834 s   twelve threads, 0 markers, peak 34.2 GB
                        (r12: 4,767 s with eight threads)
 9_eco        1,260 s   twelve threads, 202 nets routed again, 0 markers,
                        peak 39.3 GB (r12: 7,180 s, whole block)
-9_eco2       stopped   151 endpoints under 1 ps at SS, 27 swaps in 40 min
+9_eco2       stopped   151 endpoints under 1 ps at SS; 30 swaps and 115
+                       endpoints left after 2 h 18 min
 ============ ========= =================================================
 
 Tree stage
