@@ -259,9 +259,9 @@ registers of ``g_lane[0].u_pool``. Their paths start at
 ``g_lane[7].u_pool.cell_done_reg`` and cross the die: after the ECO the
 repeater ``eco_repeater_325856`` (BUFx12f, 36 loads, 52.6 fF) feeds
 ``clone22661``, whose input wire and cell take 129.4 ps. The same paths
-read +21 ps after global route on estimates and -25.7 ps on the routed
-wires before the ECO, so the estimates miss this long broadcast by about
-46 ps, and neither the ECO's sizing on estimated new nets nor the second
+read at least +21 ps after global route on estimates (every path did) and
+-25.7 ps on the routed wires before the ECO, so the estimates miss this
+long broadcast by at least 46 ps, and neither the ECO's sizing on estimated new nets nor the second
 round's swaps close it.
 
 =================================== ========== ========== ==========

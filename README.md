@@ -161,9 +161,10 @@ answer each, measured on r16's databases but not yet in a whole run:
 **Still open before a whole run can pass:** eleven product registers of
 `g_lane[0].u_pool` miss setup at SS by up to 19.2 ps on r16's placement.
 Their paths start at `g_lane[7].u_pool.cell_done_reg` and cross the die;
-they read +21 ps after global route on estimates and -25.7 ps on the
-routed wires before the ECO, so this broadcast needs mending before
-detailed routing, where the estimates miss it by about 46 ps.
+they read at least +21 ps after global route on estimates (every path
+did) and -25.7 ps on the routed wires before the ECO, so this broadcast
+needs mending before detailed routing, where the estimates miss it by at
+least 46 ps.
 
 ![Layout of run r16 after the ECO (9_eco, 4190c9d): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r16_layout.png)
 
