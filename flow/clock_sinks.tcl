@@ -98,6 +98,14 @@ proc crossing_registers {} {
 }
 
 # Find the flops of a clock that start or end a path at a port
+#
+# The flops are traced structurally: forward from each input that is not a
+# clock to the endpoints that it reaches, and back from each output to the
+# startpoints that reach it, along enabled arcs only. Until run r20 the
+# output side read the first pin of each output's worst path, which is the
+# clock port once clocks are propagated, so no output register was counted:
+# the clock report counted 275 clk port registers where sign-off counted
+# 560, and the late u_outbuf output registers went unseen.
 proc port_registers {clock} {
     set flops [dict get [clock_sinks $clock] flops]
     set clock_ports {}
@@ -105,14 +113,11 @@ proc port_registers {clock} {
         lappend clock_ports {*}[lmap source [get_property $other sources] { get_full_name $source }]
     }
     set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
-    set ends {}
-    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend ends [$path_end pin]
+    set ends [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]
+    set starts [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
+    set found [dict merge [flops_among $ends $flops] [flops_among $starts $flops]]
+    if {![dict size $found]} {
+        error "no $clock register starts or ends a port path"
     }
-    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend ends [lindex [[$path_end path] pins] 0]
-    }
-    return [dict values [flops_among $ends $flops]]
+    return [dict values $found]
 }

@@ -855,7 +855,7 @@ report_worst_slack -min
 # net that it changed and did not finish 9,481 endpoints in an hour (run
 # r9), so the tree stage takes the bulk first with no margin.
 repair_design
-repair_timing -setup -setup_margin 23 -repair_tns 100
+keeping_input_buffers { repair_timing -setup -setup_margin 23 -repair_tns 100 }
 
 # Repair hold with the kit's delay cell
 #

@@ -86,15 +86,42 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# Buffer the reset inputs at their pins
+# Buffer the inputs that still meet a cell other than a buffer at their pins
 #
 # The reset ports fed the synchronizer flops directly, with no buffer
-# between port and logic.
-foreach port {rst_n cfg_rst_n} {
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+# between port and logic. Every other input had a buffer first in run r20,
+# from placement or from hold repair, but hold repair buffers only the
+# loads that need it, so any input is checked here. The clock ports have
+# their own buffers from the tree stage.
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+}
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $port in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+        if {[$master isBlock] || $cell eq "" || ![get_property $cell is_buffer]} {
+            lappend bare [[$iterm getInst] getName]
+        }
+    }
+    if {![llength $bare]} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin] + 3 * $dbu / 2), [$core xMax] - 3 * $dbu / 2)}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + 3 * $dbu / 2), [$core yMax] - 3 * $dbu / 2)}]
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L \
-        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMin]) / $dbu - 1.5}]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    puts "ECO: input $port met [join $bare {, }] with no buffer between, given a port buffer"
 }
 
 # Sharpen clock pins with slow edges

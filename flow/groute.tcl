@@ -41,7 +41,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin 22 -repair_tns 100
+keeping_input_buffers { repair_timing -setup -setup_margin 22 -repair_tns 100 }
 
 # Time hold buffers on placement estimates
 #

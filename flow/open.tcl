@@ -65,6 +65,34 @@ proc report_step {name} {
     puts "Step $name done at [expr {[clock seconds] - $stage_start}] s"
 }
 
+# Run a body with the first buffer of each input held do-not-touch
+#
+# Sign-off wants a buffer between each switching input and its logic, and
+# setup repair may remove a buffer between an input and its loads. The
+# mark is taken off again at once, because global_connect skips a
+# do-not-touch cell and hold repair cannot connect a buffer to its input.
+proc keeping_input_buffers {body} {
+    set kept {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell ne "" && [get_property $cell is_buffer] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend kept $inst
+            }
+        }
+    }
+    catch {uplevel 1 $body} result options
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    return -options $options $result
+}
+
 proc write_stage {name} {
     global build_dir stage_start
     write_db $build_dir/$name.odb

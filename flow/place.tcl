@@ -133,6 +133,29 @@ proc cells_after {net} {
 # the pin like the others, and global route gives it a tie cell of its own
 # 1 um away.
 set strong_buffer [$db findMaster BUFx4_ASAP7_75t_$synth_vt]
+
+# Put a new buffer between a port's net and every cell on it: for an input
+# the port drives the buffer, for an output the buffer drives the port.
+#
+# Each ready input gets one too. Its first gates stand beside its pin, and
+# sign-off wants a buffer between each switching port and its logic; in
+# run r20 hold repair had buffered the other loads of m_axis_tready but not
+# its OA21x2, so the port met logic directly. Setup repair runs with the
+# inputs' first buffers held (keeping_input_buffers).
+proc port_buffer {net number side} {
+    global block strong_buffer
+    set inner [odb::dbNet_create $block "port_buffer_net_$number"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $strong_buffer "port_buffer_$number"]
+    lassign [expr {$side eq "input" ? [list $net $inner] : [list $inner $net]}] from to
+    [signal_input $buffer] connect $from
+    [$buffer getFirstOutput] connect $to
+    return $buffer
+}
+
 set ports {}
 set inserted 0
 set constants 0
@@ -145,6 +168,12 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     if {[$bterm getIoType] eq "INPUT"} {
+        set buffers {}
+        if {$name in $ready_inputs} {
+            set buffer [port_buffer $net $inserted input]
+            incr inserted
+            set buffers [list $buffer]
+        }
         set after [cells_after $net]
         set cells [dict get $after registers]
         if {$name in $ready_inputs} {
@@ -153,7 +182,7 @@ foreach bterm [$block getBTerms] {
                 error "ready input $name meets no logic before its registers"
             }
             incr first_gates [llength $gates]
-            set cells [concat $gates $cells]
+            set cells [concat $buffers $gates $cells]
         }
         lappend ports $bterm $cells
         continue
@@ -164,14 +193,7 @@ foreach bterm [$block getBTerms] {
     }
     set buffer [$iterm getInst]
     if {[function $buffer] ne "buffer" || [llength [$net getITerms]] > 1} {
-        set inner [odb::dbNet_create $block "port_buffer_net_$inserted"]
-        foreach load [$net getITerms] {
-            $load disconnect
-            $load connect $inner
-        }
-        set buffer [odb::dbInst_create $block $strong_buffer "port_buffer_$inserted"]
-        [signal_input $buffer] connect $inner
-        [$buffer getFirstOutput] connect $net
+        set buffer [port_buffer $net $inserted output]
         incr inserted
     }
     set source [source_behind $buffer]
@@ -194,7 +216,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "Ports: $inserted output buffers inserted, $constants constant outputs, $first_gates first gates of the ready inputs"
+puts "Ports: $inserted port buffers inserted, $constants constant outputs, $first_gates first gates of the ready inputs"
 
 # Free sites of the rows, by row, as sorted intervals of taken space
 set rows_at [dict create]
@@ -327,7 +349,7 @@ repair_design
 report_step repair_design
 # Keep a guard band equal to the spread of the estimates against extracted
 # wires, 23 ps at the 90th percentile (run r8)
-repair_timing -setup -setup_margin 23
+keeping_input_buffers { repair_timing -setup -setup_margin 23 }
 report_step repair_timing
 
 # Legalize
