@@ -105,14 +105,17 @@ proc crossing_registers {} {
 # output side read the first pin of each output's worst path, which is the
 # clock port once clocks are propagated, so no output register was counted:
 # the clock report counted 275 clk port registers where sign-off counted
-# 560, and the late u_outbuf output registers went unseen.
+# 560, and the late u_outbuf output registers went unseen. The scan enable
+# is left out: every sign-off mode holds it by case analysis, while the
+# back-end sessions leave it free for hold repair, and there it reaches
+# every flop (9,213 on the routed database of run r20).
 proc port_registers {clock} {
     set flops [dict get [clock_sinks $clock] flops]
-    set clock_ports {}
+    set skipped {scan_en}
     foreach other [all_clocks] {
-        lappend clock_ports {*}[lmap source [get_property $other sources] { get_full_name $source }]
+        lappend skipped {*}[lmap source [get_property $other sources] { get_full_name $source }]
     }
-    set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
+    set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $skipped ? [continue] : $port} }]
     set ends [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]
     set starts [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
     set found [dict merge [flops_among $ends $flops] [flops_among $starts $flops]]
