@@ -471,25 +471,6 @@ proc nets_below {net} {
     return $found
 }
 
-# Remove the buffers that drive a net with no loads, up the tree
-proc remove_unloaded {net} {
-    while {$net ne "NULL"} {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        set driver [$net getFirstOutput]
-        if {[llength $loads] || $driver eq "NULL"} {
-            return
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return
-        }
-        set input [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
-
 # Find each buffer that drives only groups, with its groups' arrivals
 set parents [dict create]
 dict for {name arrival} $arrivals {

@@ -221,7 +221,10 @@ puts "ECO: $split clock buffers for [dict size $slow_nets] nets with slow clock 
 # loads, so at most two registers join any net. Single registers move from
 # 40 ps on, since in run r18 the group moves left no register over 44 ps in
 # this view, and the latest cfg_clk port register 47.5 ps late on the
-# routed wires.
+# routed wires. A clock buffer that a move leaves without loads goes, as a
+# trim buffer did in a trial on run r20's routed database, where the three
+# u_outbuf output gate copies had been trimmed at the tree stage and came
+# 50 to 51 ps late on the routed wires.
 set port_bound 44.0
 set port_single_bound 40.0
 
@@ -296,6 +299,7 @@ foreach clock {clk cfg_clk} {
         dict set heads [[$head getInst] getName] 1
         $head disconnect
         $head connect $upper
+        remove_unloaded $net
         puts [format "ECO: group of port register %s (%.1f ps late) moved, %s/%s from %s to %s" \
             [get_full_name $pin] $late [[$head getInst] getName] [[$head getMTerm] getName] [$net getName] [$upper getName]]
     }
@@ -325,6 +329,7 @@ foreach clock {clk cfg_clk} {
             dict incr joined [$upper getName]
             $iterm disconnect
             $iterm connect $upper
+            remove_unloaded $net
             puts [format "ECO: port register %s %.1f ps late, moved from %s to %s" $name $late \
                 [$net getName] [$upper getName]]
         } elseif {$early < -$port_bound} {
