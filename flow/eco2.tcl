@@ -69,11 +69,18 @@ eco_summary "before, routed wires"
 
 # Threshold voltage steps
 #
-# The flavours run from slow to fast as L, R and SL. A step changes a
-# cell's master to the next flavour of the same cell, if the flow may use
-# it and its layout is the same apart from the implants: same size, and
-# the same pins with the same shapes.
-set vt_order {L R SL}
+# The flavours run from slow to fast as R, L and SL (regular, low and super
+# low threshold). A step changes a cell's master to the next flavour of the
+# same cell, if the flow may use it and its layout is the same apart from
+# the implants: same size, and the same pins with the same shapes.
+#
+# Up to run r21 the order here was L, R, SL, so a step towards R went the
+# wrong way from L, and a step from SL to "slower" skipped L. Each step is
+# kept only where the slack that it aims at rises, so no wrong step stayed;
+# but in r21 the scan link into g_lane[13].u_interp.high_partial[8]_reg,
+# launched from a register in L, missed hold at FF by 4.95 ps, and the
+# launch register had no slower flavour to step to.
+set vt_order {R L SL}
 proc same_layout {a b} {
     if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
         return 0
@@ -338,8 +345,8 @@ proc repair {side margin} {
 # Delay cfg_clk along the chain of buffers behind its pin
 #
 # The chain feeds every cfg_clk register, so slowing its buffers delays
-# the whole tree and keeps its balance. Buffers step to L one at a time
-# from the pin, while the step brings the SS offset nearer -20 ps: a third
+# the whole tree and keeps its balance. Buffers step slower one flavour at
+# a time from the pin, while the step brings the SS offset nearer -20 ps: a third
 # of the bound as margin, for the least delay that the paths from clk to
 # cfg_clk must then carry in hold.
 set chain {}
