@@ -80,6 +80,10 @@ eco_summary "before, routed wires"
 # but in r21 the scan link into g_lane[13].u_interp.high_partial[8]_reg,
 # launched from a register in L, missed hold at FF by 4.95 ps, and the
 # launch register had no slower flavour to step to.
+#
+# The kit's delay cell HB3xp67, which hold repair places in R, may step to
+# its other flavours although the flow bars every xp cell for pin access:
+# the cell is already placed and routed, and a step keeps its pins.
 set vt_order {R L SL}
 proc same_layout {a b} {
     if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
@@ -120,9 +124,11 @@ proc vt_step {inst direction} {
         return ""
     }
     set new_name $stem[lindex $vt_order $index]
-    foreach pattern $dont_use_cells {
-        if {[string match $pattern $new_name]} {
-            return ""
+    if {![string match HB3xp67_* $name]} {
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $new_name]} {
+                return ""
+            }
         }
     }
     set master [$db findMaster $new_name]
@@ -385,6 +391,66 @@ foreach cell $chain {
 set setup_met [repair max $setup_margin]
 set hold_met [repair min $hold_margin]
 set setup_met [repair max $setup_margin]
+
+# Sharpen slow signal edges
+#
+# Sign-off holds every signal pin to Liberty's 320 ps. In run r21 the ECO
+# gave the one far load of net25240, 29 um from its driver, the hold cell
+# hold25240 (HB3xp67 in R), a repeater beside the load, which left the
+# wire before it: sign-off read 340.3 ps at the repeater's input and
+# 339.2 ps at the hold cell's output, at SS. A cell whose output or loads
+# are over 300 ps steps to a faster flavour while that lowers its worst
+# edge, and the step stays on the same terms as a step for slack: neither
+# worst slack falls below the lower of its value before and its margin,
+# and no total negative slack grows.
+set slew_bound 300.0
+proc worst_edge {inst} {
+    set worst [driven_slew $inst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+set slow_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] || [$inst getFirstOutput] eq "NULL"} {
+        continue
+    }
+    if {[worst_edge $inst] > $slew_bound} {
+        lappend slow_cells $inst
+    }
+}
+puts "ECO2: [llength $slow_cells] cells drive edges over $slew_bound ps"
+foreach inst $slow_cells {
+    while {[set edge [worst_edge $inst]] > $slew_bound && [set master [vt_step $inst 1]] ne ""} {
+        set old [$inst getMaster]
+        lassign [timing_state] setup_before hold_before tns_before(SS,max) tns_before(SS,min) tns_before(TT,min) tns_before(FF,min)
+        $inst swapMaster $master
+        set after [worst_edge $inst]
+        lassign [timing_state] setup_after hold_after tns_after(SS,max) tns_after(SS,min) tns_after(TT,min) tns_after(FF,min)
+        set accepted [expr {$after < $edge
+            && $setup_after >= min($setup_before, $setup_margin)
+            && $hold_after >= min($hold_before, $hold_margin)}]
+        foreach key [array names tns_before] {
+            if {$tns_after($key) < $tns_before($key) - 0.01} {
+                set accepted 0
+            }
+        }
+        if {!$accepted} {
+            $inst swapMaster $old
+            puts [format "ECO2: %s stays %s, edge %.1f ps (%.1f ps as %s)" [$inst getName] [$old getName] $edge \
+                $after [$master getName]]
+            break
+        }
+        set name [$inst getName]
+        set original [expr {[dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : [$old getName]}]
+        dict set swaps $name [list $original [$master getName]]
+        puts [format "ECO2: %s %s to %s, edge %.1f to %.1f ps" $name [$old getName] [$master getName] $edge $after]
+    }
+}
 
 puts "ECO2: [dict size $swaps] cells changed flavour"
 dict for {name change} $swaps {
