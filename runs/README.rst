@@ -53,6 +53,11 @@ r20  df04bf5   8_grt        +3.1      0          -4.3          0        n/a   no
 r20  df04bf5   9_route ††   -35.5     -318       not read      n/a      0     not read  not read
 r20  419b21e   9_eco2       +8.9      0          +1.5 (FF)     n/a      0     not read  not read
 r20  240f82f   10_final     +9.0      0          +1.5 (FF)     0        0     111,514   14,410 cells
+r21  9dcc3d9   5_place      +11.8     0          not read      not run  n/a   not read  not read
+r21  d54edc6   7_cts        +19.0     0          -3.6          not run  n/a   not read  not read
+r21  d54edc6   8_grt        -6.8      not read   +0.8          0        n/a   not read  not read
+r21  d54edc6   9_route ††   -87.6     -566       -2.9          n/a      0     not read  not read
+r21  c577937   9_eco2       +3.8      0          +1.4 (FF)     n/a      0     not read  not read
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -74,7 +79,8 @@ count is the final target check's kind (macros, taps and fill left out).
 lanes' stage registers were kept), three threads. †† Extracted in a
 session of its own and timed at SS, before the ECO. The r20 9_eco2 row is
 the second round's own reading on the routed wires, the 10_final row
-sign-off's.
+sign-off's. The r21 rows are the same kinds; its 9_route hold is the
+ECO's first reading at its worst corner.
 
 Records
 -------
@@ -150,3 +156,7 @@ Records
   clean clone: stage times, the tree, global route and the routed wires,
   and the ECO route that stopped three times with DRT-1231 on kept nets,
   so that the ECO routes the block again in full.
+- ``r21_whole_run.rst``: ``make signoff`` of release 1.1's flow from a
+  clean clone after r20's two sign-off items: port buffers on the ready
+  inputs, the port register list traced to the outputs, and the second
+  ECO round's threshold voltage order corrected after it missed hold.
