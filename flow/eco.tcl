@@ -299,9 +299,9 @@ foreach clock {clk cfg_clk} {
         dict set heads [[$head getInst] getName] 1
         $head disconnect
         $head connect $upper
-        remove_unloaded $net
         puts [format "ECO: group of port register %s (%.1f ps late) moved, %s/%s from %s to %s" \
             [get_full_name $pin] $late [[$head getInst] getName] [[$head getMTerm] getName] [$net getName] [$upper getName]]
+        remove_unloaded $net
     }
 }
 
@@ -329,9 +329,9 @@ foreach clock {clk cfg_clk} {
             dict incr joined [$upper getName]
             $iterm disconnect
             $iterm connect $upper
-            remove_unloaded $net
             puts [format "ECO: port register %s %.1f ps late, moved from %s to %s" $name $late \
                 [$net getName] [$upper getName]]
+            remove_unloaded $net
         } elseif {$early < -$port_bound} {
             set inst [$iterm getInst]
             insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_SL \
