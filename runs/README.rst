@@ -58,6 +58,7 @@ r21  d54edc6   7_cts        +19.0     0          -3.6          not run  n/a   no
 r21  d54edc6   8_grt        -6.8      not read   +0.8          0        n/a   not read  not read
 r21  d54edc6   9_route ††   -87.6     -566       -2.9          n/a      0     not read  not read
 r21  c577937   9_eco2       +3.8      0          +1.4 (FF)     n/a      0     not read  not read
+r21  e62049f   10_final     +5.1      0          +3.6 (FF)     0        0     111,285   14,408 cells
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,

@@ -72,10 +72,11 @@ stage          time      note
                          peak 40.0 GB
 9_eco2, try 1  315 s     hold at FF -4.95 ps left (d54edc6)
 9_eco2, try 2  230 s     three flavour swaps (c577937)
-10_final       246 s
+9_eco2, try 3  234 s     four flavour swaps (e62049f)
+10_final       252 s
 ============== ========= ==============================================
 
-The stages that ran to the end add up to 11,711 s (3 h 15 min) from
+The stages that ran to the end add up to 11,721 s (3 h 15 min) from
 synthesis to the final database, before the GDS, the own checks and
 sign-off.
 
@@ -108,7 +109,8 @@ earlier (47.4 and 47.6 ps late; the third was within the bound), buffered
 and +4.07 ps hold. 248 nets changed, and the block was routed again in
 full. Two log lines of the group moves print the old net's name after the
 net was removed, so they show stray bytes in place of the name; the
-moves themselves are as logged, and the fix waits for the next run.
+moves themselves are as logged. 2000014 prints the line before the
+removal; it came after the run and has not been run.
 
 The second ECO round
 --------------------
@@ -145,7 +147,8 @@ links miss the project's target of 1,000 by 27 (r20: 1,004).
 The project's own checks
 ------------------------
 
-On the database of the second round's second try every own check passed:
+On the databases of the second round's second and third tries every own
+check passed, with the same figures:
 the scan flush on the stitched and on the final netlist, the four-state
 reset check, the final target check (111,285 standard cells, 6,611 or
 5.9% of them SLVT, 5,039 M7 shapes off the reserved tracks, the ready
@@ -194,3 +197,33 @@ edge over 300 ps to a faster flavour; on the ECO database it took
 (+3.83 ps at SS, +1.38 ps at FF). ``make signoff`` was started again in
 the same folder on e62049f, and the content stamps kept every stage
 before the second round.
+
+Sign-off
+--------
+
+The sign-off run of ``make signoff`` on e62049f, started at 00:51 UTC
+with ``signoff/pending`` empty and ``runs/signoff.csv`` holding r20's
+figures, ended at 01:25 UTC::
+
+    PASS  electrical   13 of 13 items passed, 860 s
+    PASS  slack        42 of 42 items passed, 868 s
+    PASS  clocks       16 of 16 items passed, 1394 s
+    PASS  routing      6 of 6 items passed, 2122 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=99039 ... cell_area_um2=14408 wire_length_um=6.0061e+05 power_mw=96.483 period_ns=0.943 setup_slack_ns=0.005086 hold_slack_ns=0.00357 timed_endpoints=42670 ...
+    SIGNOFF PASS bevp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the run's clone, which has no locked
+copy beside it; ``signoff run --only lock,design`` in the project's own
+checkout passes the lock. Sign-off's port skew read 30.9 ps at SS
+(``u_proj.side_pipe[54]_reg``, 0 of 558 clk port registers over 47.15 ps;
+cfg_clk 2.6 ps, 0 of 91), and ``port_buffers`` found no port meeting logic
+without a buffer. Sign-off counts 558 clk port registers on this database
+and the project's list 560. The record compared every figure with r20's
+and found each within 2%; ``runs/signoff.csv`` still holds r20's figures.
+The last restart took 1 h 07 min from the second ECO round to the verdict
+(``/usr/bin/time``, 13.5 GB peak).
+
+Not run for release 1.1: ``signoff run --release``, ``make views`` and
+``make views-check``, ``make netlist-throughput``.

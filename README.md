@@ -28,32 +28,34 @@ insertion 404.0 ps at SS (aim under 350) and skew 89.4 ps (aim about 60).
 These are the project's aims, not limits of the specification. Setup at SS
 and hold at FF each pass by 1.6 ps only.
 
-**Release 1.1 is in progress on `main`, and it is not signed off.** It is
-the same block at the same limits with fewer cells that do no function
-work. `main` differs from release 1.0 in its flow: synthesis keeps each
-pooling lane's own stage registers, the tree stage orders the scan chains
-by clock arrival, builds the clk tree shorter, hangs late leaf buffers
-from earlier tree nets and drives the clock gates' registers through
-BUFx4 leaves, hold repair before routing uses the kit's delay cell
-HB3xp67, placement fixes the ready inputs' first gates beside their pins,
-and detailed route and the ECO take twelve threads. Run r20
-(`runs/r20_whole_run.rst`) was `make signoff` from a clean clone,
-restarted in the same folder after each of four fixes that it called for:
-three to the ECO's route, which now routes the block again in full, and
-one to the final target check. Every own check passed, and the sign-off
-run ended `SIGNOFF FAIL bevp (not signed off): 26 passed; failed: clocks,
-electrical`, on two items, both now in `signoff/pending`: the input
-`m_axis_tready` meets an OA21x2 with no port buffer between, and ten of
-sign-off's 560 port registers come up to 47.97 ps after the clk mean at
-SS against its 47.15 ps, the latest `u_outbuf.m_axis_tdata[114]_reg`. Setup (+9.0 ps at SS), hold (+1.5 ps at
-FF), DRC, LVS, IR drop, the record, the goals' power (96.47 mW) and cell
-area (14,410 um2) and the other checks passed.
-The targets of release
-1.1 and the figures of r20 are in the section Release 1.1 below.
+**Release 1.1 is signed off on commit e62049f.** Release 1.0 (30fe54c,
+tag `v1.0`) stays as it was. Run r21 (`runs/r21_whole_run.rst`) was `make
+signoff` from a clean clone with an empty `build/`, started again twice in
+the same folder after a fix to the second ECO round each time; the content
+stamps kept every stage before that round. Its last sign-off run, on
+e62049f, ended `SIGNOFF PASS bevp: 28 passed` with `signoff/pending`
+empty and the record compared (the lock check is not applicable in the
+run's clone, which has no locked copy beside it), and every own check
+passed. Setup reads +5.1 ps at SS and hold +3.6 ps at FF, the goals'
+power 96.48 mW (estimate) and cell area 14,408 um2. The release bars
+(`signoff run --release`), the hand-off views (`make views`, `make
+views-check`) and the netlist throughput (`make netlist-throughput`) have
+not been run for 1.1. Release 1.1 is the same block at the same limits
+with fewer cells that do no function work: against release 1.0 its flow
+keeps each pooling lane's own stage registers, orders the scan chains by
+clock arrival, builds a shorter clk tree with BUFx4 leaves under the
+clock gates, repairs hold before routing with the kit's delay cell
+HB3xp67, buffers the ready inputs and fixes their first gates beside their
+pins, moves late port register groups in the ECO, and mends the last
+setup, hold and slew misses by threshold voltage swaps on the routed
+wires. Its targets and figures are in the section Release 1.1 below.
 
 ![Routed layout of run r10, which is also that of r11 and r12 (r11 only changes cell flavours, and r12 repeats r11): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
 
 ## Targets and measured results
+
+This table gives release 1.0's figures (r12); release 1.1's are in the
+section Release 1.1 below.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -117,29 +119,32 @@ cc35525 in run r3 unless named otherwise:
 | 12 | needs no run |
 | 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
 | 16 | the SRAM rows of the clock report: 24.7 to 33.3 ps of clock slew at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT), and sign-off's clocks check, which passes in r10, r11 and r12 |
-| 17 | the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases (r10: 17.8 and 17.4 ps), and sign-off's port skew, which passes in r10, r11 and r12; late groups are still not moved |
+| 17 | sign-off's port skew, which passes in r10, r11, r12 and r21 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
 | 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
 | 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; placement now fixes the ready inputs' first gates beside their pins: 1.1 to 21.2 um from them on the r13 placed database, 1.1 to 20.2 um on the r20 final database (r12: up to 22.9 um) |
 
 ## Release 1.1
 
 Release 1.1 keeps the RTL, the die and every limit of release 1.0. Its own
-targets are set against run r12. The figures below are run r20's, the
-whole `make signoff` of release 1.1's flow (`runs/r20_whole_run.rst`);
-the power is an estimate, since the SRAMs have typical views only.
+targets are set against run r12. The figures below are run r21's, the
+second whole `make signoff` of release 1.1's flow
+(`runs/r21_whole_run.rst`), with r20's beside them
+(`runs/r20_whole_run.rst`); the power is an estimate, since the SRAMs
+have typical views only.
 
-| figure | r12 (release 1.0) | 1.1 target | r20 | where read |
-|---|---|---|---|---|
-| hold cells, all classes | 12,621 | at most 4,000 | 2,277 | 240f82f, r20, `scripts/hold_buffers.tcl` on 9_eco2 |
-| hold cells on scan links | 8,692 | at most 1,000 | 1,004: missed by 4 (r16: 759) | the same |
-| placed cells | 122,146 | at most 114,000 | 111,514, 8.7% SLVT | 240f82f, r20, final target check |
-| standard-cell area | 15,330.9 um2 | at most 14,800 um2 (goal) | 14,410.1 um2 | 240f82f, r20, `signoff run --record --only placement,power,routing` on 10_final |
-| power, workload at TT (estimate) | 102.4 mW | at most 100.0 mW (goal) | 96.47 mW | the same |
-| clk mean insertion, routed, SS | 404.0 ps | under 350 ps | 285.5 ps | 240f82f, r20, clock report of 10_final |
-| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 74.9 ps: missed (r18, on r16's tree: 65.5 ps) | the same |
-| ECO stage | 7,180 s, 39 GB | under 3,600 s | 3,279 s, 40.5 GB, twelve threads, the block routed again in full | 419b21e, r20 |
-| detailed route | 4,767 s, eight threads | | 3,180 s, twelve threads, 35.5 GB, 0 markers | df04bf5, r20 |
-| whole `make signoff` from a clean checkout | 5 h 10 min | under 4 h | not run in one go: r20 was started again four times | |
+| figure | r12 (release 1.0) | 1.1 target | r20 | r21 | where read (r21) |
+|---|---|---|---|---|---|
+| hold cells, all classes | 12,621 | at most 4,000 | 2,277 | 2,129 | d54edc6, r21, `scripts/hold_buffers.tcl` on 9_eco2 |
+| hold cells on scan links | 8,692 | at most 1,000 | 1,004: missed | 1,027: missed by 27 | the same |
+| placed cells | 122,146 | at most 114,000 | 111,514, 8.7% SLVT | 111,285, 5.9% SLVT | c577937, r21, final target check |
+| standard-cell area | 15,330.9 um2 | at most 14,800 um2 (goal) | 14,410.1 um2 | 14,408 um2 | e62049f, r21 sign-off |
+| power, workload at TT (estimate) | 102.4 mW | at most 100.0 mW (goal) | 96.47 mW | 96.48 mW | the same |
+| setup at SS / hold at FF | +1.6 / +1.6 ps | not negative | +9.0 / +1.5 ps | +5.1 / +3.6 | the same |
+| clk mean insertion, routed, SS | 404.0 ps | under 350 ps | 285.5 ps | 290.7 ps | c577937, r21, clock report of 10_final |
+| clk skew over registers, routed, SS | 89.4 ps | at most 65 ps | 74.9 ps: missed | 110.2 ps: missed, one ECO clock buffer 85 ps late | the same |
+| ECO stage | 7,180 s, 39 GB | under 3,600 s | 3,279 s, 40.5 GB | 3,416 s, 40.0 GB, the block routed again in full | d54edc6, r21 |
+| detailed route | 4,767 s, eight threads | | 3,180 s, 35.5 GB | 3,513 s, twelve threads, 35.2 GB, 0 markers | d54edc6, r21 |
+| whole `make signoff` from a clean checkout | 5 h 10 min | under 4 h | not in one go | not in one go: the stages ran 11,721 s to the final database, and the run was started again twice at the second ECO round | |
 
 What the r20 figures rest on:
 
@@ -167,27 +172,48 @@ What the r20 figures rest on:
   tree, and 240f82f lets the check follow the kit's delay buffers. It
   fails on a database with one scan flop's enable moved off the tree.
 
-Still open for release 1.1: the two sign-off items in `signoff/pending`
-(a port buffer on the ready inputs, and ten port registers 0.8 ps over
-sign-off's bound), the skew target (74.9 ps at SS), the scan link
-hold cells (1,004 against 1,000), an ECO that routes only what it
-changed, and a `make signoff` in one go from a clean checkout, with
-`signoff run --release` on the same files. The project's clock report
-counts 275 clk and 56 cfg_clk port registers and read 38.8 ps at SS,
-where sign-off counts 560; which registers the report leaves out was not
-read, and it does not stand in for sign-off's check.
+What r21 changed against r20:
 
-![Layout of run r20 after the second ECO round (9_eco2, 419b21e): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r20_layout.png)
+- **Port buffers.** Placement puts a BUFx4 between each ready input and
+  its first gates, and setup repair keeps the first buffer of every
+  input; the ECO gives any input that still meets logic a port buffer.
+  Sign-off's `port_buffers` item, which r20 failed on `m_axis_tready`,
+  passes.
+- **Port registers.** The project's list of port registers missed every
+  register behind an output (275 of sign-off's 560 in r20). Traced
+  structurally, it counts 560 clk and 93 cfg_clk registers, and the ECO
+  moved two of the three `u_outbuf` output gate copies that came 47 ps
+  late. Sign-off's port skew passes at every corner.
+- **Second ECO round.** It took the threshold voltage flavours as L, R,
+  SL from slow to fast, where the kit's order is R, L, SL; in r21 it
+  could then not mend a scan link that missed hold at FF by 4.95 ps
+  (c577937 corrects the order). It now also steps a cell whose edges read
+  over 300 ps to a faster flavour, after sign-off read 340.3 ps on one
+  net that the ECO had repeated at its far end (e62049f).
+
+Still open for release 1.1: the release bars, views and netlist
+throughput above; the skew target (110.2 ps at SS in r21, worse than
+r20's 74.9 ps, since the ECO's clock slew repair hung one register 85 ps
+after the mean); the scan link hold cells (1,027 against 1,000); an ECO
+that routes only what it changed (the ECO routes the block again in
+full); and a `make signoff` in one go under four hours. r21's stages took
+11,721 s to the final database, and the last restart, from the second ECO
+round, took 1 h 07 min to the verdict.
+
+![Layout of run r21 (10_final, c577937): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r21_layout.png)
 
 ## Releases
 
 | release | commit | signed off | verdicts | run |
 |---|---|---|---|---|
 | 1.0 | 30fe54c | yes | `make signoff` from a clean checkout with an empty `build/`: own checks pass, `SIGNOFF PASS bevp: 29 passed`; `signoff run --release`: `SIGNOFF PASS bevp: 29 passed` | r12, `runs/r12_release.rst` |
+| 1.1 | e62049f | yes; release bars not run | `make signoff` from a clean clone, started again twice at the second ECO round: own checks pass, `SIGNOFF PASS bevp: 28 passed`, nothing pending, record compared | r21, `runs/r21_whole_run.rst` |
 
 To build release 1.0, check out its tag and run `make signoff` there
 (`git checkout v1.0`, with an empty `build/`); it needs nothing from a later
-commit. `main` builds the work towards release 1.1 with the same command.
+commit. Release 1.1 builds from e62049f, or from `main`, with the same
+command; commits after e62049f change only run records and one ECO log
+line (2000014), and have not been run through sign-off.
 
 Release 1.0 is commit 30fe54c. Its `make signoff`, run once from a clean
 checkout with an empty `build/`, gave the figures of this README; the
