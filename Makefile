@@ -40,7 +40,7 @@ test: mutants xcheck early floorplan-targets
 # Whole sign-off from a clean checkout
 #
 # The project's own checks run first, each through own_check.sh, so that a
-# miss listed in signoff/pending is reported and the run goes on.
+# miss listed in tb/pending is reported and the run goes on.
 signoff: gds
 	scripts/own_check.sh scan_flush $(MAKE) --no-print-directory scan_flush
 	scripts/own_check.sh scan_flush_final $(MAKE) --no-print-directory scan_flush_final

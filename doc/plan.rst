@@ -366,7 +366,14 @@ The tree stage therefore builds the clock in the following steps:
    80 ps at FF before the earliest register that drives it. A buffer beside
    the SRAM's clock pin drives the pin, and a tap buffer beside the tapped
    net's driver drives the long wire between the two, so that the tapped
-   net sees one input pin and the SRAM pin a short wire.
+   net sees one input pin and the SRAM pin a short wire. The net is the
+   nearest such net to the SRAM's clock pin. The clock slew at each SRAM
+   clock pin is bounded by 60 ps at SS and at FF: that is the
+   specification's bound on register clock pins (at TT, where slews are
+   smaller than at SS), so an SRAM's clock edge is no slower than that of
+   the registers that drive and take its data, and it stays well inside
+   the 227 ps at which the SRAM view's tables end. The clock report fails
+   on an SRAM clock pin over the bound.
 6. After routing, the second ECO round steps the buffers behind the
    ``cfg_clk`` pin to slower threshold voltage flavours, one at a time from
    the pin, while each step brings ``cfg_clk`` nearer 20 ps before ``clk`` at

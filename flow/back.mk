@@ -61,8 +61,8 @@ $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.sha
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/droute.tcl,9_route)
 
-# The ECO times the routed wires at three corners and routes the nets that
-# it changed, with the route stage's threads.
+# The ECO times the routed wires at three corners, mends what they miss,
+# and routes the whole block again, with the route stage's threads.
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco.tcl,9_eco)
 

@@ -782,9 +782,22 @@ foreach inst $srams {
     [$buffer findITerm A] connect $tap_net
     $tap setPlacementStatus PLACED
 
+    # List the ungated nets with their arrivals at FF, nearest to the
+    # SRAM's clock pin first
+    set sram_candidates {}
+    foreach candidate $tree_nets {
+        lassign $candidate tree_net driver net_arrival
+        if {$net_arrival eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        lappend sram_candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net $driver $net_arrival]
+    }
+    set sram_candidates [lsort -real -index 0 $sram_candidates]
+
     # Take the nearest net whose arrival plus the tap's delay falls in the
     # window, else the nearest miss
-    lassign [tap_search $tap $candidates 60.0 [expr {$target - $sram_window}] $target \
+    lassign [tap_search $tap $sram_candidates 60.0 [expr {$target - $sram_window}] $target \
         [get_pins [$inst getName]/clk] FF] arrival chosen tries
     if {$arrival eq ""} {
         if {![llength $tries]} {

@@ -4,7 +4,8 @@
 # from placement. This stage times the routed wires as sign-off does, at
 # SS, TT and FF, mends what the estimates left (reset port buffers, clock
 # pin slew, port registers far from the clock mean, signal slew, setup and
-# hold), and routes only the nets that it changed.
+# hold), then takes the wires off every net and routes the whole block
+# again from the global routes.
 
 source flow/back_open.tcl
 read_db $build_dir/9_route.odb

@@ -192,21 +192,16 @@ module bevp_fill (
 
   assign resume_error = miss_failed;
 
-  // raise the error event once a job
-  logic job_failed;
-
+  // Raise the error event on every failed burst, so that a failure after a
+  // write-one-to-clear of ERROR or a cfg_rst_n alone sets ERROR again. A
+  // burst takes 32 beats, so the toggle changes at most once in 32 cycles and
+  // the register file, which follows it on every cfg_clk edge, sees each one.
   always_ff @(posedge clk) begin
     if (reset) begin
-      job_failed <= 1'b0;
       error_toggle <= 1'b0;
       fills_done <= 16'd0;
     end else begin
-      if (job_start) begin
-        job_failed <= 1'b0;
-      end else if (burst_done & ~burst_ok) begin
-        job_failed <= 1'b1;
-      end
-      error_toggle <= error_toggle ^ (burst_done & ~burst_ok & ~job_failed);
+      error_toggle <= error_toggle ^ (burst_done & ~burst_ok);
       if (job_start) begin
         fills_done <= 16'd0;
       end else if (burst_done) begin

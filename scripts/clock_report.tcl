@@ -55,6 +55,41 @@ section "Clock trees" {
     }
 }
 
+# Return the driver of the net on a database pin, or ""
+proc net_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+# Return the distance in um from an SRAM's clock pin to the tap buffer, the
+# driver two buffers up, and that buffer's name
+proc tap_distance {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set driver [net_driver $iterm]
+    if {$driver eq ""} {
+        error "[get_full_name $pin] has no driver"
+    }
+    set tap [net_driver [[$driver getInst] findITerm A]]
+    if {$tap eq ""} {
+        error "the buffer at [get_full_name $pin] has no driver"
+    }
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}] [[$tap getInst] getName]]
+}
+
+# Bound on the clock slew at an SRAM's clock pin (plan, Clock tree, step 5)
+set sram_slew_bound 60.0
+
 # Insertion delay and clock slew at the flops and SRAMs of each clock
 section "Insertion delay (ps)" {
     row "%-8s %8s %8s %8s %8s %10s" clock min mean max skew "max slew"
@@ -68,8 +103,14 @@ section "Insertion delay (ps)" {
         row "%-8s %8.1f %8.1f %8.1f %8.1f %10.1f at %s" $clock $least $mean $most [expr {$most - $least}] \
             $slew [get_full_name $slew_pin]
         dict for {name pin} [dict get $sinks srams] {
-            row "%-8s %8.1f at SRAM %s, slew %.1f" "" [insertion_delay $pin $clock $scene] $name \
-                [get_property $pin slew_max]
+            set sram_slew [get_property $pin slew_max]
+            lassign [tap_distance $pin] distance tap
+            row "%-8s %8.1f at SRAM %s, slew %.1f (bound %.0f), tap %s %.1f um from the pin" "" \
+                [insertion_delay $pin $clock $scene] $name $sram_slew $sram_slew_bound $tap $distance
+            if {$sram_slew > $sram_slew_bound} {
+                lappend failures [format "SRAM %s clock slew %.1f ps, over the bound of %.0f ps" \
+                    $name $sram_slew $sram_slew_bound]
+            }
         }
     }
 }
