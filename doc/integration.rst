@@ -54,12 +54,14 @@ A reset of one domain alone is allowed:
 
 - ``rst_n`` alone ends the running job. The stream and read ports drop their
   valid signals, the descriptor FIFO is emptied and the tags are cleared.
-  The registers, the status and the homography table are kept. Start,
+  The registers other than TILES_DONE and FILLS_DONE, which it clears, the
+  status and the homography table are kept. Start,
   commit and descriptor writes get SLVERR while it lasts, and a command that
   was pending when it started is cancelled.
-- ``cfg_rst_n`` alone clears the register file, the status and the interrupt,
-  and cancels a pending command. A running job goes on to its end. The
-  AXI4-Lite port accepts nothing while it lasts.
+- ``cfg_rst_n`` alone clears the register file, DONE, ERROR and the
+  interrupt, and cancels a pending command. A running job goes on to its
+  end, BUSY still shows it, and TILES_DONE and FILLS_DONE go on counting.
+  The AXI4-Lite port accepts nothing while it lasts.
 
 Neither creates a command or an event in the other domain. The full rules
 are in *Bainbridge-BEVP block plan*, Resets.

@@ -65,7 +65,7 @@ s_axil_wready    out 1
 s_axil_bresp     out 2     OKAY (0) or SLVERR (2)
 s_axil_bvalid    out 1
 s_axil_bready    in  1
-s_axil_araddr    in  8     read address
+s_axil_araddr    in  8     read address (byte address, bits 1:0 ignored)
 s_axil_arvalid   in  1
 s_axil_arready   out 1
 s_axil_rdata     out 32
@@ -146,11 +146,12 @@ address name          access fields
 0x70    TILES_DONE    RO     bits 15:0 tiles of the current or last job whose
                              last beat has been taken
 0x74    FILLS_DONE    RO     bits 15:0 bursts of the current or last job whose
-                             last beat has arrived
+                             last beat has arrived, modulo 2^16
 ======= ============= ====== =================================================
 
 Write-only registers read as zero. Reset values are zero except ID.
-``TILES_DONE`` and ``FILLS_DONE`` are cleared by a start.
+``TILES_DONE`` and ``FILLS_DONE`` are cleared by a start and by ``rst_n``.
+``cfg_rst_n`` alone leaves them counting.
 
 Status
 ~~~~~~
@@ -166,7 +167,9 @@ bit name           access  meaning
                            full)
 4   CORE_RESET     RO      the ``clk`` domain is in reset
 8   DONE           W1C     a job has ended, sticky
-9   ERROR          W1C     a fill of the job got an error response, sticky
+9   ERROR          W1C     a fill of the job got an error response, sticky:
+                           set within four core cycles of the last beat of a
+                           burst that got an error response
 === ============== ======= ===================================================
 
 ``cfg_irq`` is ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1])``,
@@ -183,7 +186,8 @@ response has been sent. A read and a write that are taken in the same cycle
 are independent: the read returns the value from before the write.
 
 A write gets SLVERR and has no effect in the cases below. Every other write
-and every read of a listed address gets OKAY.
+and every read of a listed address gets OKAY. A write is judged against the
+status bits of the cycle in which it is taken.
 
 ============================= ==================================================
 write                         refused when

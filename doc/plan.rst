@@ -71,6 +71,8 @@ halves of 1,024 bytes, one for channels 0 to 15 and one for channels 16 to 31:
 
    \text{address}(tx, ty, half) = base_{camera} + ((ty \cdot width\_tiles + tx) \cdot 2 + half) \cdot 1024
 
+The address is taken modulo 2^32.
+
 Within a half, pixel (row r, column c) of the tile is at byte offset
 ``(r * 8 + c) * 16`` and its channel ``16 * half + k`` at byte ``k``. So one
 32-beat burst of 256 bits reads one half tile, and beat ``b`` carries row
@@ -208,14 +210,18 @@ Tile cache
 
 The cache holds 16 half tiles, fully associative. A tag is the camera (3 bits),
 the tile position ``(x / 8, y / 8)`` (6 bits each) and the half (the pass). A
-start clears every valid bit, so a job never hits a tile of an earlier frame.
+start clears every valid bit and sets the pointer to entry 0, so a job never
+hits a tile of an earlier frame.
 
 Each valid sample looks up the tiles of its four pixels. For each missing tile
 of the footprint, in the order ``P00, P01, P10, P11`` with repeats removed,
-the fill unit issues one 32-beat burst. Its entry is the lowest-numbered
-invalid entry if there is one, otherwise the entry at the replacement pointer.
-The pointer advances by one (modulo 16) each time it chooses an entry and
-skips any entry that holds a tile of the waiting footprint.
+the fill unit issues one 32-beat burst. The fill unit chooses the entries
+of all misses of a footprint, in that order, before the first of their bursts
+ends, and an entry once chosen is taken. Each is the lowest-numbered entry
+that is invalid and not taken, if there is one. Otherwise the replacement
+pointer gives the first entry from its place on that is not taken and holds
+no tile of the waiting footprint, and then points to the entry after that
+one. The pointer moves only then.
 
 A fill that gets an error response (``rresp`` SLVERR or DECERR) on any beat
 leaves its entry invalid. The waiting sample is then invalid, the error status
@@ -415,7 +421,7 @@ against extracted wires (run r8 estimates). Setup repair keeps a guard band
 of their spread, 23 ps at placement and after the tree and 22 ps at global
 route. The tree stage repairs hold with no margin on the calibrated
 estimates (2,532 buffers at the r9 placement), and global route repairs it
-again on the global routes of the finished tree with a margin of 22 ps.
+again on the global routes of the finished tree with a margin of 10 ps.
 Hold repair at global route alone did not finish 9,481 endpoints in an hour
 (run r9), because it routes every net that it changes again.
 
@@ -445,15 +451,17 @@ A reset of ``clk`` alone (``rst_n``):
 
 - ends the running job: busy falls, the descriptor FIFO is emptied, the tags
   are cleared, and the stream and read ports drop their valid signals;
-- keeps every ``cfg_clk`` register, the status bits and the table contents;
+- keeps every ``cfg_clk`` register, the status bits and the table contents,
+  and clears TILES_DONE and FILLS_DONE;
 - cancels a command that is pending when it starts, with no effect;
 - makes start, commit and descriptor writes get SLVERR, with no effect, while
   it lasts. The register file still answers.
 
 A reset of ``cfg_clk`` alone (``cfg_rst_n``):
 
-- clears every register of ``bevp_cfg``, the status and the interrupt, and
-  cancels a pending command with no effect;
+- clears every register of ``bevp_cfg``, DONE, ERROR and the interrupt, and
+  cancels a pending command with no effect. BUSY still shows the running job,
+  and TILES_DONE and FILLS_DONE go on counting;
 - never disturbs a running job, because the core works only from its own
   copies;
 - makes the AXI4-Lite port accept nothing while it lasts.
