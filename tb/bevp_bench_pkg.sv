@@ -286,6 +286,78 @@ package bevp_bench_pkg;
     endfunction
 
     //--------------------------------------------------------------------------
+    // Failed bursts and the error interrupt
+
+    // ERROR follows the last beat of a failed burst within four clk cycles,
+    // and the registered cfg_irq follows ERROR within one cfg_clk cycle
+    int error_irq_cycles = 6;
+    int failed_bursts_ended = 0;
+    longint failed_burst_end_cycle = 0;
+
+    // Count failed bursts as their last beat is taken. This samples a quarter
+    // period after the clk edge, so that checks sampling at half a period
+    // already see the count of that edge.
+    task watch_failed_bursts();
+      longint completed;
+      longint unsigned head;
+      completed = fills_completed;
+      head = 0;
+      forever begin
+        @(posedge bus.clk);
+        #(low_ns / 4);
+        if (fills_completed != completed && memory.fetch_fails(head)) begin
+          failed_bursts_ended++;
+          failed_burst_end_cycle = cycle;
+        end
+        completed = fills_completed;
+        head = bursts.size() > 0 ? bursts[0].address : 0;
+      end
+    endtask
+
+    task next_sample();
+      @(posedge bus.clk);
+      #(low_ns / 2);
+    endtask
+
+    // Wait for a failed burst beyond the given count while the job runs
+    task wait_failed_burst(input int ended, input string what, output bit found);
+      while (failed_bursts_ended == ended && job.active)
+        next_sample();
+      found = failed_bursts_ended != ended;
+      if (found)
+        note($sformatf("failed burst %0d ended %s", failed_bursts_ended, what));
+      else
+        fail($sformatf("job ended with no failed burst %s", what));
+    endtask
+
+    task expect_error_irq(string what);
+      while (bus.cfg_irq !== 1 && cycle - failed_burst_end_cycle < error_irq_cycles)
+        next_sample();
+      if (bus.cfg_irq !== 1)
+        fail($sformatf("cfg_irq low %0d cycles after the last beat of a failed burst %s",
+                       cycle - failed_burst_end_cycle, what));
+      else
+        note($sformatf("cfg_irq high %0d cycles after the last beat of the failed burst",
+                       cycle - failed_burst_end_cycle));
+    endtask
+
+    // Expect the next failed burst of the job to set ERROR and cfg_irq again
+    task expect_error_again(string after);
+      logic [31:0] status;
+      bit found;
+      wait_failed_burst(failed_bursts_ended, {"after ", after}, found);
+      if (!found)
+        return;
+      expect_error_irq({"after ", after});
+      read_status(status);
+      if (!status[ERROR])
+        fail($sformatf("ERROR not set again by a failed burst after %s: status 0x%03h", after,
+                       status));
+      else
+        note($sformatf("ERROR set again after %s, status 0x%03h", after, status));
+    endtask
+
+    //--------------------------------------------------------------------------
     // AXI4-Stream sink and scoreboard
 
     ready_mode_t ready_mode = READY_ALWAYS;

@@ -34,6 +34,32 @@ package bevp_runs_pkg;
       write(REG_STATUS, 32'h100);
     endtask
 
+    // Clear ERROR just after a failed burst has set it. The next failed burst
+    // ends at least 32 beats later, so the clear shows on cfg_irq first.
+    task clear_error_mid_job();
+      logic [1:0] response;
+      longint posted;
+      int ended;
+      int tag;
+      ended = failed_bursts_ended;
+      post_write(REG_STATUS, 32'h200, 4'hF, 0, tag);
+      posted = cycle;
+      while (bus.cfg_irq !== 0 && cycle - posted < 40)
+        next_sample();
+      if (failed_bursts_ended != ended)
+        fail("a failed burst ended before the W1C of ERROR showed on cfg_irq");
+      else if (bus.cfg_irq !== 0)
+        fail($sformatf("cfg_irq still high %0d cycles after the W1C of ERROR in mid-job",
+                       cycle - posted));
+      else
+        note($sformatf("cfg_irq low %0d cycles after the W1C of ERROR in mid-job",
+                       cycle - posted));
+      wait_write(tag, response);
+      check_response("W1C of ERROR in mid-job", response, EXPECT_OKAY);
+      if (response == OKAY)
+        apply_write(REG_STATUS, 32'h200);
+    endtask
+
     task set_memory_timing(int ready_percent, int low, int high, int gap_percent);
       address_ready_percent = ready_percent;
       latency_min = low;
@@ -143,6 +169,7 @@ package bevp_runs_pkg;
       int error_beats [3] = '{0, 15, 31};
       logic [1:0] error_codes [3] = '{SLVERR, DECERR, SLVERR};
       logic [31:0] status;
+      bit found;
 
       watchdog_cycles = 120000;
       desc = '{tile_x: 4, tile_y: 6, camera_mask: 6'b000111};
@@ -169,9 +196,20 @@ package bevp_runs_pkg;
       end
 
       write(REG_IRQ_ENABLE, 2);
+      fork
+        watch_failed_bursts();
+      join_none
       push(desc);
       push(desc);
       start(2);
+
+      // Clear ERROR after the first failed burst and let the next one set it
+      wait_failed_burst(failed_bursts_ended, "before the W1C of ERROR", found);
+      if (found) begin
+        expect_error_irq("before the W1C of ERROR");
+        clear_error_mid_job();
+        expect_error_again("the W1C of ERROR");
+      end
       finish_job(100000, 1);
       read_status(status);
       if (!status[ERROR])
@@ -617,6 +655,69 @@ package bevp_runs_pkg;
       quick_job(QUICK_B);
     endtask
 
+    // cfg_rst_n alone in a job whose fills keep failing clears ERROR and the
+    // interrupt, and the next failed burst of the job sets them again
+    task cfg_reset_error_phase();
+      address_list_t plain_lookups;
+      address_list_t wide_lookups;
+      longint unsigned failing;
+      logic [31:0] status;
+      int ended;
+      bit found;
+
+      // Reach into the next tile from cells 6 and 7 of every row in slice 3 of
+      // camera 3, and fail the first half tile that this adds
+      plain_lookups = tile_lookups(hom_table, mirror_settings(), QUICK_A);
+      load_entry(27, relative_entry(QUICK_A.tile_x, QUICK_A.tile_y, 4096, 1.0, 0.0, 1.5, 0.0, 0.5,
+                                    1.5, 0.0, 0.0, 1.0));
+      wide_lookups = tile_lookups(hom_table, mirror_settings(), QUICK_A);
+      failing = 0;
+      foreach (wide_lookups[n])
+        if (failing == 0 && !(wide_lookups[n] inside {plain_lookups}))
+          failing = wide_lookups[n];
+      if (failing == 0) begin
+        fail("the entry for failing fills adds no half tile");
+        return;
+      end
+      memory.error_beat[failing] = 7;
+      memory.error_code[failing] = SLVERR;
+      note($sformatf("half tile 0x%08h fails on beat 7 with SLVERR, %0d half tiles looked up",
+                     failing, wide_lookups.size()));
+
+      // Start the job and wait for ERROR
+      write(REG_IRQ_ENABLE, 2);
+      fork
+        watch_failed_bursts();
+      join_none
+      push(QUICK_A);
+      start(1);
+      wait_failed_burst(failed_bursts_ended, "before cfg_rst_n", found);
+      if (!found)
+        return;
+      expect_error_irq("before cfg_rst_n");
+
+      // Pulse cfg_rst_n before the next failed burst can end
+      ended = failed_bursts_ended;
+      report_parity("cfg_rst_n alone with failing fills");
+      pulse_cfg_reset();
+      if (bus.cfg_irq !== 0)
+        fail("cfg_irq high after cfg_rst_n in a job with failing fills");
+      read_status(status);
+      if (failed_bursts_ended != ended)
+        fail("a failed burst ended before STATUS was read after cfg_rst_n");
+      else if (status[ERROR] || status[DONE])
+        fail($sformatf("cfg_rst_n left DONE or ERROR set: status 0x%03h", status));
+      if (!status[BUSY])
+        fail($sformatf("BUSY low after cfg_rst_n while the job runs: status 0x%03h", status));
+      note($sformatf("status 0x%03h after cfg_rst_n", status));
+
+      // Restore the interrupt enable that the reset cleared
+      write(REG_IRQ_ENABLE, 2);
+      expect_error_again("cfg_rst_n alone");
+      finish_job(20000);
+      memory.error_beat.delete();
+    endtask
+
     task run_resets_alone();
       logic [1:0] response;
       watchdog_cycles = 120000;
@@ -650,6 +751,8 @@ package bevp_runs_pkg;
       check_idle_core(100);
       quick_settings();
       quick_job(QUICK_C);
+
+      cfg_reset_error_phase();
     endtask
 
     //--------------------------------------------------------------------------
