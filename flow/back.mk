@@ -7,7 +7,7 @@ ROUTE_THREADS ?= 12
 KLAYOUT ?= klayout
 PYTHON ?= python3
 back_openroad = taskset -c $(BACK_CPUS) $(OPENROAD)
-back_stages := 7_cts 8_grt 9_route 9_eco 9_eco2 10_final
+back_stages := 7_cts 8_grt 9_route 9_eco 9_eco2 9_eco3 10_final
 back_sessions := func.SS func.FF shift.SS shift.FF
 back_tcl := flow/back_open.tcl flow/clock_sinks.tcl $(flow_settings)
 platform_dir := $(FLOW_HOME)/platforms/asap7
@@ -15,13 +15,14 @@ gds_dir := $(FLOW_DIR)/gds
 gds_lefs = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef [cell_lefs $$flow_vts] [macro_lefs]]' | tclsh)
 gds_cells = $(shell echo 'source flow/settings.tcl; foreach vt $$flow_vts { puts $$platform_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }' | tclsh)
 
-.PHONY: cts groute droute eco eco2 finish gds back_report clock_report
+.PHONY: cts groute droute eco eco2 eco3 finish gds back_report clock_report
 
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_grt.odb
 droute: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/9_eco.odb
 eco2: $(FLOW_DIR)/9_eco2.odb
+eco3: $(FLOW_DIR)/9_eco3.odb
 finish: $(FLOW_DIR)/10_final.odb
 gds: $(FLOW_DIR)/10_final.gds
 back_report: $(foreach stage,$(back_stages),$(foreach session,$(back_sessions),$(FLOW_DIR)/reports/$(stage).$(session).txt))
@@ -43,7 +44,10 @@ $(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/9_route.odb FORCE
 $(FLOW_DIR)/9_eco2.sha: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco2.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
 
-$(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_eco2.odb FORCE
+$(FLOW_DIR)/9_eco3.sha: $(FLOW_DIR)/9_eco2.odb FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco3.tcl flow/eco3_setup.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
+
+$(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_eco3.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl flow/route_checks.tcl $(back_tcl))
 
 $(FLOW_DIR)/10_final.gds.sha: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/kit.sha FORCE
@@ -70,6 +74,11 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sha
 # threshold voltage flavours.
 $(FLOW_DIR)/9_eco2.odb: $(FLOW_DIR)/9_eco2.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco2.tcl,9_eco2)
+
+# The hold round times the routed wires at FF, puts delay cells before the
+# scan inputs under its margin and routes only the nets that it changed.
+$(FLOW_DIR)/9_eco3.odb: $(FLOW_DIR)/9_eco3.sha
+	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco3.tcl,9_eco3)
 
 $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def &: $(FLOW_DIR)/10_final.sha
 	$(call run,$(back_openroad) -no_init -exit flow/finish.tcl,10_final)
