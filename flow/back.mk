@@ -76,7 +76,7 @@ $(FLOW_DIR)/9_eco2.odb: $(FLOW_DIR)/9_eco2.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco2.tcl,9_eco2)
 
 # The hold round times the routed wires at FF, puts delay cells before the
-# scan inputs under its margin and routes only the nets that it changed.
+# endpoints under its margins and routes the whole block again.
 $(FLOW_DIR)/9_eco3.odb: $(FLOW_DIR)/9_eco3.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco3.tcl,9_eco3)
 

@@ -3,7 +3,7 @@
 # The second round steps flavours only, and can run out of steps where the
 # launch flop is already in R. This round times the routed wires at FF
 # alone, as sign-off does, puts a delay cell before each endpoint whose hold
-# slack lies under its margin, and routes only the nets that it changed.
+# slack lies under its margin, and routes the block again.
 # Scan inputs (SI) take the cell at once, because a scan link is a short
 # wire from the chain's previous flop with setup to spare. A data input on
 # a path from an input port takes it only where its setup slack at SS,
@@ -129,15 +129,19 @@ check_placement -verbose
 global_connect
 global_route -end_incremental
 
-# Route the changed nets again
+# Take the wires off every net and route the block again
+#
+# Routed beside the kept wires, the 114 changed nets stopped the router in
+# its second pass with DRT-1231 on D, SI and SE pins of kept flops (r22),
+# as the first round's route did in r20, so this round routes the whole
+# block again from the guides, as the first round does.
 set changed [lsort -unique $changed]
-foreach name $changed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO3: [llength $changed] nets routed again"
+puts "ECO3: [llength $changed] nets changed; the wires of every net taken off"
 set drc_report $build_dir/reports/9_eco3.drc.rpt
 file delete $drc_report
 set_routing_layers -signal $signal_layers -clock M5-M7
