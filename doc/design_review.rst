@@ -188,9 +188,12 @@ them, and 17 is open. The last column names the bench run (``+test=NAME`` in
        by the arrival measured with the wire from that net in place. Buffer a
        wire longer than the tree's 60 um limit and measure again. The plan's
        clock tree steps give the slew bound at the SRAM pins.
-     - SRAM rows of the clock report (``scripts/clock_report.tcl``). On the
-       routed r10 and r11 databases they give 24.7 to 33.3 ps at SS, and the report
-       does not yet print TT.
+     - SRAM rows of the clock report (``scripts/clock_report.tcl``), which
+       fail on a clock slew over the plan's bound of 60 ps and give each tap
+       buffer's distance from its pin. On the routed r10 and r11 databases
+       they give 24.7 to 33.3 ps at SS, and on r22 25.2 to 34.2 ps at SS and
+       15.6 to 25.4 ps at FF, with taps 61 to 131 um from the pins. The
+       report does not print TT.
    * - 17
      - Late port registers are left late
      - medium

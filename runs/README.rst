@@ -59,6 +59,12 @@ r21  d54edc6   8_grt        -6.8      not read   +0.8          0        n/a   no
 r21  d54edc6   9_route ††   -87.6     -566       -2.9          n/a      0     not read  not read
 r21  c577937   9_eco2       +3.8      0          +1.4 (FF)     n/a      0     not read  not read
 r21  e62049f   10_final     +5.1      0          +3.6 (FF)     0        0     111,285   14,408 cells
+r22  770ff4b   5_place      +23.1     0          not read      not run  n/a   not read  not read
+r22  770ff4b   7_cts        +21.4     0          -3.2          not run  n/a   not read  not read
+r22  770ff4b   8_grt        +21.5     0          -3.4          0        n/a   not read  not read
+r22  770ff4b   9_route ††   -26.6     -114       -7.7          n/a      0     not read  not read
+r22  770ff4b   9_eco2       +3.7      0          -12.4 (FF)    n/a      0     not read  not read
+r22  770ff4b   10_final     +5.5      0          -8.4 (FF)     0        0     111,068   14,392 cells
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -161,3 +167,8 @@ Records
   clean clone after r20's two sign-off items: port buffers on the ready
   inputs, the port register list traced to the outputs, and the second
   ECO round's threshold voltage order corrected after it missed hold.
+- ``r22_error_mend.rst``: ``make signoff`` from a clean clone on the RTL
+  that sets ERROR on every failed burst and the tree stage that hangs each
+  SRAM from its nearest net: the SRAM clock rows, the hold miss at FF that
+  sign-off found, and the hold round that stopped with DRT-1231 in its
+  route beside the kept wires.

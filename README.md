@@ -7,6 +7,120 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
+**`main` is not signed off.** Its RTL raises the error event on every
+failed burst, so a W1C of ERROR or a `cfg_rst_n` alone in mid-job no
+longer stops the job's later failures from setting ERROR and `cfg_irq`
+(770ff4b; bench runs `misses` and `resets_alone`, 6761e24). The tree stage
+hangs each SRAM from the ungated `clk` net nearest its clock pin, and the
+clock report bounds the SRAM clock slew at 60 ps. Run r22
+(`runs/r22_error_mend.rst`), `make signoff` from a clean clone with an
+empty `build/` on 770ff4b, laid the block out and ended `SIGNOFF FAIL
+bevp: 27 passed; failed: slack`: hold at FF misses by 8.4 ps on 43
+endpoints, mostly input-port paths into `u_fill.beat_data`. Every other
+sign-off check and every own check passed. The hold round `9_eco3`
+(0809f5e), which puts delay cells before such endpoints on the routed
+wires, stopped in its route of the changed nets with the router's DRT-1231
+on kept nets; since e740ba4 it routes the whole block again, and that
+version has not run to its end. Releases 1.0 and 1.1 are signed off as
+recorded under Releases below.
+
+![Layout of run r22 (10_final, 770ff4b): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r22_layout.png)
+
+## Targets and measured results
+
+The figures are run r22's first try (`runs/r22_error_mend.rst`): the
+layout stages ran the files of 770ff4b, and the own checks and sign-off
+ran in the same clone at 4acd32d, whose later commits change only the
+testbench and documents. Figures that depend on the SRAMs rest on
+their typical-only Liberty views and are estimates.
+
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| bench, every run | pass | 11 of 11 pass, `misses` and `resets_alone` with ERROR cleared or reset in mid-job | 6761e24, `signoff run --only lock,design,bench,coverage,mutants`; 4acd32d, r22 sign-off |
+| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL; the final netlist (`make netlist-throughput`) was not run for r22 | 4acd32d, r22 sign-off (workload) |
+| coverage | 90% of lines and branches | 100% and 100% (833 lines, 270 branches) | 4acd32d, r22 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 108 are equivalent, see `tb/README.rst`) | 4acd32d, r22 sign-off |
+| four-state reset check | no unknown control output | pass | 4acd32d, r22 own checks |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | 4acd32d, r22 sign-off |
+| equivalence, RTL match | proved | proved: 9,725 of 9,725 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs equal to the synthesized netlist | 4acd32d, r22 sign-off |
+| setup at SS, 943 ps | WNS 0 | +5.5 ps | 4acd32d, r22 sign-off |
+| setup at TT | WNS 0 | +203.8 ps | 4acd32d, r22 sign-off |
+| hold, both modes | WNS 0 at every corner | +14.8 ps at SS, +3.5 ps at TT, -8.4 ps at FF in both modes (43 of 20,993 endpoints, the worst `m_axi_rdata[163]` to `u_fill.beat_data[163]_reg/D`): missed | 4acd32d, r22 sign-off |
+| port registers from the clk mean | within 47.15 ps | 42.0 ps at SS, 39.1 ps at TT, 38.0 ps at FF, `u_fill.beat_data[36]_reg`; 0 of 560 over | 4acd32d, r22 sign-off |
+| clock pin slew at TT | at most 60 ps | 40.8 ps, `g_lane[1].u_pool.product_low[18]_reg/CLK` | 4acd32d, r22 sign-off |
+| SRAM clock pin slew | at most 60 ps at SS and FF (plan, Clock tree, step 5) | 25.2 to 34.2 ps at SS, 15.6 to 25.4 ps at FF; taps 61.2 to 130.9 um from the pins (estimates) | 4acd32d, r22 clock report of 10_final |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | 8.1 ps at SS, 0.7 ps at FF (cfg_clk less clk) | 4acd32d, r22 clock report of 10_final |
+| clk mean insertion, routed | under 350 ps at SS (project's aim) | 277.3 ps at SS, 183.7 ps at FF | 4acd32d, r22 clock report of 10_final |
+| clk skew over registers, routed | at most 65 ps at SS (project's aim) | 90.2 ps at SS, 67.8 ps at FF: missed | 4acd32d, r22 clock report of 10_final |
+| signal slew | Liberty's 320 ps | 279 ps at SS, `place19020/A` | 4acd32d, r22 sign-off |
+| static IR drop | 2% per rail | VDD 1.60%, VSS 1.57% (estimate: SRAM power from Liberty) | 4acd32d, r22 sign-off |
+| power, workload at TT | at most 100 mW (goal) | 95.94 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | 4acd32d, r22 sign-off |
+| standard-cell area | at most 14,800 um2 (goal) | 14,391.7 um2 | 4acd32d, r22 sign-off |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after each route, DRC and LVS pass | 4acd32d, r22 |
+| port cells beside their pins, M7 reservation, SLVT share | as in the final target check | farthest port cell 34.6 um (`u_cfg.read_address_valid_reg`), ready inputs' first gates 1.5 to 19.1 um; 4,823 M7 shapes, none on a reserved track; 6.9% SLVT (7,610 cells) | 4acd32d, r22 final target check |
+| placed cells | at most 114,000 | 111,068 | 4acd32d, r22 sign-off |
+| hold cells | at most 4,000, of them at most 1,000 on scan links | 2,210, 937 of them on scan links (693 on input ports, 580 other) | r22's 10_final database, `scripts/hold_buffers.tcl` (HB3xp67 and BUF cells named `hold*`) |
+| die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | 4acd32d, r22 sign-off |
+| scan | eight equal chains | 8 chains of 1,214 or 1,215 flops, 1 lockup latch; flush passes on the stitched and on the final netlist | 4acd32d, r22 own checks |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL bevp: 27 passed; failed: slack` (hold at FF); record compared; every own check passes: missed | 4acd32d, r22 |
+
+## RTL freeze
+
+The RTL is frozen at commit a7c09d2. Its synthesis measured 13,065 um2 of
+standard cells (scan flops counted at their scan size) and 9,983 um2 of
+macros, which at 52% starting utilization in a 3:2 rectangle gives a core of
+257.90 x 172.26 um in a die of 260.06 x 174.42 um (`doc/plan.rst`, Outline).
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test. The r3 sign-off run asked for none: its misses are all in
+the clock tree, repair and the power grid. Commit 770ff4b changes
+`bevp_fill` for two failing bench checks: ERROR was set only by the first
+failed burst of a job.
+
+## Design review coverage
+
+The findings of `doc/design_review.rst` are covered as follows, all at
+cc35525 in run r3 unless named otherwise:
+
+| finding | covered by |
+|---|---|
+| 1, 2, 5, 6, 7 | bench runs `workload`, `misses`, `commands` and `edges`, on the RTL and on both netlists (gate-level simulation) |
+| 3, 4, 13 | bench runs `resets_alone`, `resets_together` and `frames`, and the `crossings` check |
+| 15 | bench run `registers` |
+| 8, 10 | the cell counts of r2 and r3 in `runs/README.rst` |
+| 9 | the clock report after the tree and after routing (`runs/r3_first_full_pass.rst`) |
+| 11 | the floorplan check and the placed timing of the coefficient read path (r1, r2) |
+| 12 | needs no run |
+| 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
+| 16 | the SRAM rows of the clock report, which fail on a clock slew over 60 ps (the plan's Clock tree, step 5; seen failing on a bad database, `tests/cases/sram_clock_slew.tcl`): 25.2 to 34.2 ps at SS and 15.6 to 25.4 ps at FF on the routed r22 database, with the tap buffers 61 to 131 um from the pins (estimates); 24.7 to 33.3 ps at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT); and sign-off's clocks check, which passes in r10, r11, r12 and r22 |
+| 17 | sign-off's port skew, which passes in r10, r11, r12 and r21 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
+| 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
+| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; placement now fixes the ready inputs' first gates beside their pins: 1.1 to 21.2 um from them on the r13 placed database, 1.1 to 20.2 um on the r20 final database (r12: up to 22.9 um) |
+
+## Releases
+
+| release | commit | signed off | verdicts | run |
+|---|---|---|---|---|
+| 1.0 | 30fe54c | yes | `make signoff` from a clean checkout with an empty `build/`: own checks pass, `SIGNOFF PASS bevp: 29 passed`; `signoff run --release`: `SIGNOFF PASS bevp: 29 passed` | r12, `runs/r12_release.rst` |
+| 1.1 | e62049f | yes; release bars not run | `make signoff` from a clean clone, started again twice at the second ECO round: own checks pass, `SIGNOFF PASS bevp: 28 passed`, nothing pending, record compared | r21, `runs/r21_whole_run.rst` |
+
+To build release 1.0, check out its tag and run `make signoff` there
+(`git checkout v1.0`, with an empty `build/`); it needs nothing from a later
+commit. Release 1.1 builds from commit e62049f with the same command; it
+has no tag. `main` has changed the RTL and the flow since (see the top of
+this README).
+
+Release 1.0 is commit 30fe54c. Its `make signoff`, run once from a clean
+checkout with an empty `build/`, gave the figures of the Release 1.0
+table below; the release run's `report.json` has verdict PASS with the release bars.
+`signoff/pending` has no open row. The hand-off views were built from the
+r12 database (`make views`) and read back with all twelve timing figures
+equal to sign-off's (`make views-check`, `VIEWS READ`), and the final
+netlist gives 1.0000 samples per cycle (`make netlist-throughput`).
+Commits after 30fe54c up to 33487cb change only documents and run records;
+later commits change the flow for release 1.1.
+
+### Release 1.0
+
 **Release 1.0 is commit 30fe54c, and `bevp` is signed off.** Run r12 was
 `make signoff` from a clean checkout of 30fe54c with an empty `build/`, in
 one go: every stage from synthesis to the GDS, the project's own checks,
@@ -26,36 +140,10 @@ sign-off's: setup at SS went from -4.3 to +1.6 ps, hold at FF from -5.6 to
 Still open: the clock tree misses two of its aims on the routed tree, mean
 insertion 404.0 ps at SS (aim under 350) and skew 89.4 ps (aim about 60).
 These are the project's aims, not limits of the specification. Setup at SS
-and hold at FF each pass by 1.6 ps only.
-
-**Release 1.1 is signed off on commit e62049f.** Release 1.0 (30fe54c,
-tag `v1.0`) stays as it was. Run r21 (`runs/r21_whole_run.rst`) was `make
-signoff` from a clean clone with an empty `build/`, started again twice in
-the same folder after a fix to the second ECO round each time; the content
-stamps kept every stage before that round. Its last sign-off run, on
-e62049f, ended `SIGNOFF PASS bevp: 28 passed` with `signoff/pending`
-empty and the record compared (the lock check is not applicable in the
-run's clone, which has no locked copy beside it), and every own check
-passed. Setup reads +5.1 ps at SS and hold +3.6 ps at FF, the goals'
-power 96.48 mW (estimate) and cell area 14,408 um2. The release bars
-(`signoff run --release`), the hand-off views (`make views`, `make
-views-check`) and the netlist throughput (`make netlist-throughput`) have
-not been run for 1.1. Release 1.1 is the same block at the same limits
-with fewer cells that do no function work: against release 1.0 its flow
-keeps each pooling lane's own stage registers, orders the scan chains by
-clock arrival, builds a shorter clk tree with BUFx4 leaves under the
-clock gates, repairs hold before routing with the kit's delay cell
-HB3xp67, buffers the ready inputs and fixes their first gates beside their
-pins, moves late port register groups in the ECO, and mends the last
-setup, hold and slew misses by threshold voltage swaps on the routed
-wires. Its targets and figures are in the section Release 1.1 below.
 
 ![Routed layout of run r10, which is also that of r11 and r12 (r11 only changes cell flavours, and r12 repeats r11): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), unnamed logic light grey](runs/r10_layout.png)
 
-## Targets and measured results
-
-This table gives release 1.0's figures (r12); release 1.1's are in the
-section Release 1.1 below.
+Release 1.0's targets and measured results:
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -93,37 +181,30 @@ and are estimates. The cell counts are about twice the plan's estimate,
 mostly in the lanes' and the projection's multiply arrays; `doc/plan.rst`
 (Size) records the corrected size. Run records are in `runs/`.
 
-## RTL freeze
+### Release 1.1
 
-The RTL is frozen at commit a7c09d2. Its synthesis measured 13,065 um2 of
-standard cells (scan flops counted at their scan size) and 9,983 um2 of
-macros, which at 52% starting utilization in a 3:2 rectangle gives a core of
-257.90 x 172.26 um in a die of 260.06 x 174.42 um (`doc/plan.rst`, Outline).
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test. The r3 sign-off run asked for none: its misses are all in
-the clock tree, repair and the power grid.
 
-## Design review coverage
-
-The findings of `doc/design_review.rst` are covered as follows, all at
-cc35525 in run r3 unless named otherwise:
-
-| finding | covered by |
-|---|---|
-| 1, 2, 5, 6, 7 | bench runs `workload`, `misses`, `commands` and `edges`, on the RTL and on both netlists (gate-level simulation) |
-| 3, 4, 13 | bench runs `resets_alone`, `resets_together` and `frames`, and the `crossings` check |
-| 15 | bench run `registers` |
-| 8, 10 | the cell counts of r2 and r3 in `runs/README.rst` |
-| 9 | the clock report after the tree and after routing (`runs/r3_first_full_pass.rst`) |
-| 11 | the floorplan check and the placed timing of the coefficient read path (r1, r2) |
-| 12 | needs no run |
-| 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
-| 16 | the SRAM rows of the clock report: 24.7 to 33.3 ps of clock slew at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT), and sign-off's clocks check, which passes in r10, r11 and r12 |
-| 17 | sign-off's port skew, which passes in r10, r11, r12 and r21 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
-| 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
-| 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; placement now fixes the ready inputs' first gates beside their pins: 1.1 to 21.2 um from them on the r13 placed database, 1.1 to 20.2 um on the r20 final database (r12: up to 22.9 um) |
-
-## Release 1.1
+**Release 1.1 is signed off on commit e62049f.** Release 1.0 (30fe54c,
+tag `v1.0`) stays as it was. Run r21 (`runs/r21_whole_run.rst`) was `make
+signoff` from a clean clone with an empty `build/`, started again twice in
+the same folder after a fix to the second ECO round each time; the content
+stamps kept every stage before that round. Its last sign-off run, on
+e62049f, ended `SIGNOFF PASS bevp: 28 passed` with `signoff/pending`
+empty and the record compared (the lock check is not applicable in the
+run's clone, which has no locked copy beside it), and every own check
+passed. Setup reads +5.1 ps at SS and hold +3.6 ps at FF, the goals'
+power 96.48 mW (estimate) and cell area 14,408 um2. The release bars
+(`signoff run --release`), the hand-off views (`make views`, `make
+views-check`) and the netlist throughput (`make netlist-throughput`) have
+not been run for 1.1. Release 1.1 is the same block at the same limits
+with fewer cells that do no function work: against release 1.0 its flow
+keeps each pooling lane's own stage registers, orders the scan chains by
+clock arrival, builds a shorter clk tree with BUFx4 leaves under the
+clock gates, repairs hold before routing with the kit's delay cell
+HB3xp67, buffers the ready inputs and fixes their first gates beside their
+pins, moves late port register groups in the ECO, and mends the last
+setup, hold and slew misses by threshold voltage swaps on the routed
+wires. Its targets and figures are in the section Release 1.1 below.
 
 Release 1.1 keeps the RTL, the die and every limit of release 1.0. Its own
 targets are set against run r12. The figures below are run r21's, the
@@ -202,29 +283,6 @@ round, took 1 h 07 min to the verdict.
 
 ![Layout of run r21 (10_final, c577937): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r21_layout.png)
 
-## Releases
-
-| release | commit | signed off | verdicts | run |
-|---|---|---|---|---|
-| 1.0 | 30fe54c | yes | `make signoff` from a clean checkout with an empty `build/`: own checks pass, `SIGNOFF PASS bevp: 29 passed`; `signoff run --release`: `SIGNOFF PASS bevp: 29 passed` | r12, `runs/r12_release.rst` |
-| 1.1 | e62049f | yes; release bars not run | `make signoff` from a clean clone, started again twice at the second ECO round: own checks pass, `SIGNOFF PASS bevp: 28 passed`, nothing pending, record compared | r21, `runs/r21_whole_run.rst` |
-
-To build release 1.0, check out its tag and run `make signoff` there
-(`git checkout v1.0`, with an empty `build/`); it needs nothing from a later
-commit. Release 1.1 builds from e62049f, or from `main`, with the same
-command; commits after e62049f change only run records and one ECO log
-line (2000014), and have not been run through sign-off.
-
-Release 1.0 is commit 30fe54c. Its `make signoff`, run once from a clean
-checkout with an empty `build/`, gave the figures of this README; the
-release run's `report.json` has verdict PASS with the release bars.
-`signoff/pending` has no open row. The hand-off views were built from the
-r12 database (`make views`) and read back with all twelve timing figures
-equal to sign-off's (`make views-check`, `VIEWS READ`), and the final
-netlist gives 1.0000 samples per cycle (`make netlist-throughput`).
-Commits after 30fe54c up to 33487cb change only documents and run records;
-later commits change the flow for release 1.1.
-
 ## Use
 
 | command | what it does |
@@ -233,7 +291,7 @@ later commits change the flow for release 1.1.
 | `make place` | synthesis, floorplan, power grid, scan flop replacement and placement, each stage redone only when the content of its inputs changes |
 | `make report` | timing reports of the placed design at SS and FF in both modes |
 | `make scan scan_flush` | scan stitching and the flush simulation of every chain |
-| `make cts groute droute eco eco2 finish gds` | clock trees, global route with repair, detailed route, the timing ECO on the routed wires with a second detailed route, a second ECO round of threshold voltage swaps on the routed wires, which routes nothing, the final database with fill and its DEF, and the GDS |
+| `make cts groute droute eco eco2 eco3 finish gds` | clock trees, global route with repair, detailed route, the timing ECO on the routed wires with a second detailed route, a second ECO round of threshold voltage swaps on the routed wires, which routes nothing, a hold round that puts delay cells before the last hold misses and routes the block again, the final database with fill and its DEF, and the GDS |
 | `make views` | the hand-off views (`doc/handoff.rst`) |
 | `make views-check` | reads every view back with the tool that uses it and compares its timing with the sign-off run of the same database |
 | `make netlist-throughput` | the testbench's workload on the final netlist of the views, which fails without the throughput figure |
@@ -264,7 +322,8 @@ part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
 about 30 min; in r11 the second ECO round took 4 min and the sign-off run
 about 30 min. The whole of r12, from an empty `build/` to the sign-off
-verdict, took 5 h 10 min. Detailed route and the ECO each take up to 40 GB, so nothing
+verdict, took 5 h 10 min, and r22's first try, without the hold round,
+3 h 47 min. Detailed route and the ECO each take up to 40 GB, so nothing
 large can run beside them on a 48 GB machine.
 
 ## Tools
