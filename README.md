@@ -316,7 +316,9 @@ cores beside the first stages of r12, and from a clean clone of 14e33e5
 of 6591002, with the new placement of the ready inputs' first gates, it
 passed in 35 min 36 s with an empty HOME, pinned to three cores beside the
 ECO runs of r13; the commits after it change the ECO scripts, the ECO's
-lines of `flow/back.mk` and documents.
+lines of `flow/back.mk` and documents. From clean clones of 4acd32d and
+e688fb5 it passed in 24 min 34 s and 23 min 11 s with an empty HOME,
+pinned to three cores beside the tree stage and the hold round of r22.
 The back end after placement takes about four and a half hours and is not
 part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
