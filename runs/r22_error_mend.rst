@@ -54,6 +54,8 @@ stage          time      note
 10_final       167 s     first try
 9_eco3         about     57 delay cells, 114 nets routed beside the kept
                2,050 s   wires; stopped with DRT-1231 (0809f5e)
+9_eco3         2,502 s   the same 57 cells, the block routed again in
+                         full, 0 markers (e740ba4)
 ============== ========= ==============================================
 
 The whole first try, from an empty ``build/`` to the sign-off verdict,
@@ -61,8 +63,11 @@ took 3 h 46 min 47 s (``/usr/bin/time``), at a peak of 41.3 GB. The run
 was started again in the same folder at 13:38 UTC on 0809f5e, and the
 content stamps kept every stage before the new hold round. That round
 stopped, and a third start at 14:14 UTC on e740ba4, whose hold round
-routes the whole block again, was still in that round's route when this
-record was written; it has no result here.
+routes the whole block again, finished that round in 2,502 s with 0
+router markers (peak 37.5 GB). Its own view, FF alone on the extracted
+wires, read hold at +1.46 ps (-6.75 ps before the round) and setup at FF
+at +272.7 ps; SS was not read there. The final database, the own checks
+and sign-off of that start had not run when this record was written.
 
 The tree and the SRAM taps
 --------------------------
@@ -166,8 +171,9 @@ port cell 34.6 um from its pin) and the clock report at SS and FF.
 Not run or still open
 ---------------------
 
-- The hold round as of e740ba4 has not run to its end, so no layout of
-  the mended RTL has passed sign-off, and the hold miss at FF is open.
+- The hold round as of e740ba4 ran, but no sign-off has read its
+  result, so no layout of the mended RTL has passed sign-off, and the
+  hold miss at FF is open.
 - Skew over the clk registers is 90.2 ps at SS against the aim of 65 ps.
 - The release bars, the hand-off views and the netlist throughput were
   not run on r22.
