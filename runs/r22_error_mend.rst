@@ -66,8 +66,13 @@ stopped, and a third start at 14:14 UTC on e740ba4, whose hold round
 routes the whole block again, finished that round in 2,502 s with 0
 router markers (peak 37.5 GB). Its own view, FF alone on the extracted
 wires, read hold at +1.46 ps (-6.75 ps before the round) and setup at FF
-at +272.7 ps; SS was not read there. The final database, the own checks
-and sign-off of that start had not run when this record was written.
+at +272.7 ps; SS was not read there. On its final database, ``signoff
+run --only slack`` (its own ``--out``) read setup +7.4 ps at SS and hold
++21.0 ps at SS, +12.6 ps at TT and -1.7 ps at FF in both modes, on 3 of
+20,993 endpoints, the worst from ``m_axi_rdata[133]`` to
+``u_fill.beat_data[133]_reg/D``, which the round had not chosen. The own
+checks and the whole sign-off run of that start had not ended when this
+record was written.
 
 The tree and the SRAM taps
 --------------------------
@@ -171,9 +176,12 @@ port cell 34.6 um from its pin) and the clock report at SS and FF.
 Not run or still open
 ---------------------
 
-- The hold round as of e740ba4 ran, but no sign-off has read its
-  result, so no layout of the mended RTL has passed sign-off, and the
-  hold miss at FF is open.
+- After the hold round as of e740ba4, sign-off's slack check still
+  reads hold at FF -1.7 ps on 3 endpoints (``u_fill.beat_data`` data
+  inputs behind ``m_axi_rdata``), so no layout of the mended RTL has
+  passed sign-off. The round's 15 ps margin for port paths left out
+  ``u_fill.beat_data[133]_reg/D``, whose slack moved when the block was
+  routed again.
 - Skew over the clk registers is 90.2 ps at SS against the aim of 65 ps.
 - The release bars, the hand-off views and the netlist throughput were
   not run on r22.

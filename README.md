@@ -21,8 +21,9 @@ sign-off check and every own check passed. The hold round `9_eco3`
 (0809f5e), which puts delay cells before such endpoints on the routed
 wires, stopped in its route of the changed nets with the router's DRT-1231
 on kept nets. Since e740ba4 it routes the whole block again: in r22's
-clone that version routed with 0 markers, and its own view at FF reads
-hold at +1.46 ps, but no sign-off has read its result. Releases 1.0 and 1.1 are signed off as
+clone that version routed with 0 markers, and sign-off's slack check on
+its final database (`signoff run --only slack`) reads setup +7.4 ps at SS
+and hold -1.7 ps at FF on 3 endpoints, still a miss. Releases 1.0 and 1.1 are signed off as
 recorded under Releases below.
 
 ![Layout of run r22 (10_final, 770ff4b): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r22_layout.png)
