@@ -45,7 +45,7 @@ $(FLOW_DIR)/9_eco2.sha: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco2.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/9_eco3.sha: $(FLOW_DIR)/9_eco2.odb FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco3.tcl flow/eco3_setup.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco3.tcl flow/eco3_view.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
 
 $(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_eco3.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl flow/route_checks.tcl $(back_tcl))

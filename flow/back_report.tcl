@@ -6,11 +6,13 @@ source flow/back_open.tcl
 lassign [list $::env(STAGE) $::env(MODE) $::env(CORNER)] stage mode corner
 read_db $build_dir/$stage.odb
 read_libraries $corner
+
+# Parasitics before the constraints, so that the port budgets count from
+# the register that sign-off takes (see flow/eco3_view.tcl)
+set parasitics [load_parasitics]
 set ::clock_tree_built 1
 read_constraints constraints/bevp_$mode.sdc
 set block [ord::get_db_block]
-
-set parasitics [load_parasitics]
 
 # Report timing
 set report $build_dir/reports/$stage.$mode.$corner.txt

@@ -18,9 +18,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Load FF alone
 #
 # With SS, TT and FF loaded, the second round read hold at FF 5.7 ps worse
-# than a session with FF alone on the same wires (r22).
+# than a session with FF alone on the same wires (r22). The SPEF is read
+# before the constraints, so that the port budgets count from the register
+# that sign-off takes (see flow/eco3_view.tcl).
 read_libraries FF
-read_built_constraints
 set_wires
 
 # Time the routed wires through a SPEF file from a session of its own
@@ -28,22 +29,30 @@ set spef $build_dir/reports/eco3.[pid].spef
 exec env EXTRACT_DB=$build_dir/9_eco2.odb EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract_spef.tcl \
     >@ stdout 2>@ stderr
 read_spef $spef
+read_built_constraints
+puts "ECO3: port budgets from [array names ::clock_arrival::chosen]"
 puts "ECO3: timing before"
 report_worst_slack -max
 report_worst_slack -min
 
 # List the endpoints under the hold margins
 #
-# Sign-off's input port budgets read hold 10.7 ps below this session's on
-# r22 (u_fill.beat_data[163]_reg/D from m_axi_rdata[163]: +2.3 ps here,
-# -8.4 ps in sign-off), so paths from input ports get the wider margin.
+# Scan inputs take a margin of 5 ps and data inputs on paths from input
+# ports one of 15 ps, because the route of the whole block that follows
+# moves the clock wires too: on r22, u_fill.beat_data[133]_reg/D lost
+# 3.0 ps of hold at FF in sign-off through that route.
 set hold_margin 5.0
 set port_margin 15.0
 set setup_room 100.0
 set links {}
 set port_pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max $port_margin] {
+set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $port_margin]
+if {[llength $paths] >= 100000} {
+    error "100000 endpoints or more under $port_margin ps of hold: the list is cut"
+}
+puts "ECO3: [llength $paths] endpoints under $port_margin ps of hold at FF"
+foreach path $paths {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set slack [get_property $path slack]
@@ -63,8 +72,8 @@ if {[dict size $port_pins]} {
     set channel [open $pin_file w]
     puts $channel [join [dict keys $port_pins] \n]
     close $channel
-    set answer [exec env SETUP_DB=$build_dir/9_eco2.odb SETUP_SPEF=$spef SETUP_PINS=$pin_file \
-        openroad -no_init -exit flow/eco3_setup.tcl 2>@ stderr]
+    set answer [exec env VIEW_DB=$build_dir/9_eco2.odb VIEW_SPEF=$spef VIEW_CORNER=SS VIEW_PINS=$pin_file \
+        openroad -no_init -exit flow/eco3_view.tcl 2>@ stderr]
     file delete $pin_file
     set setup {}
     foreach line [split $answer \n] {
@@ -160,12 +169,12 @@ if {$markers} {
 }
 write_stage 9_eco3
 
-# Time the result on its own extracted wires
+# Time the result on its own extracted wires, in a session of its own, so
+# that the port budgets count from the register that sign-off takes on
+# the new wires
 exec env EXTRACT_DB=$build_dir/9_eco3.odb EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract_spef.tcl \
     >@ stdout 2>@ stderr
-read_spef $spef
+puts "ECO3: timing after at FF, routed wires"
+exec env VIEW_DB=$build_dir/9_eco3.odb VIEW_SPEF=$spef VIEW_CORNER=FF openroad -no_init -exit flow/eco3_view.tcl \
+    >@ stdout 2>@ stderr
 file delete $spef
-puts "ECO3: timing after, routed wires"
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay min -group_path_count 10 -format end
