@@ -7,7 +7,7 @@ ROUTE_THREADS ?= 12
 KLAYOUT ?= klayout
 PYTHON ?= python3
 back_openroad = taskset -c $(BACK_CPUS) $(OPENROAD)
-back_stages := 7_cts 8_grt 9_route 9_eco 9_eco2 9_eco3 10_final
+back_stages := 7_cts 8_grt 9_route 9_eco 9_eco2 9_eco3 9_eco4 10_final
 back_sessions := func.SS func.FF shift.SS shift.FF
 back_tcl := flow/back_open.tcl flow/clock_sinks.tcl $(flow_settings)
 platform_dir := $(FLOW_HOME)/platforms/asap7
@@ -15,7 +15,7 @@ gds_dir := $(FLOW_DIR)/gds
 gds_lefs = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef [cell_lefs $$flow_vts] [macro_lefs]]' | tclsh)
 gds_cells = $(shell echo 'source flow/settings.tcl; foreach vt $$flow_vts { puts $$platform_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }' | tclsh)
 
-.PHONY: cts groute droute eco eco2 eco3 finish gds back_report clock_report
+.PHONY: cts groute droute eco eco2 eco3 eco4 finish gds back_report clock_report
 
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_grt.odb
@@ -23,6 +23,7 @@ droute: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/9_eco.odb
 eco2: $(FLOW_DIR)/9_eco2.odb
 eco3: $(FLOW_DIR)/9_eco3.odb
+eco4: $(FLOW_DIR)/9_eco4.odb
 finish: $(FLOW_DIR)/10_final.odb
 gds: $(FLOW_DIR)/10_final.gds
 back_report: $(foreach stage,$(back_stages),$(foreach session,$(back_sessions),$(FLOW_DIR)/reports/$(stage).$(session).txt))
@@ -47,7 +48,10 @@ $(FLOW_DIR)/9_eco2.sha: $(FLOW_DIR)/9_eco.odb FORCE
 $(FLOW_DIR)/9_eco3.sha: $(FLOW_DIR)/9_eco2.odb FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco3.tcl flow/eco3_view.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
 
-$(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_eco3.odb FORCE
+$(FLOW_DIR)/9_eco4.sha: $(FLOW_DIR)/9_eco3.odb FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS),$(filter-out FORCE,$^) flow/eco2.tcl flow/extract_spef.tcl $(back_tcl) $(flow_constraints))
+
+$(FLOW_DIR)/10_final.sha: $(FLOW_DIR)/9_eco4.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(filter-out FORCE,$^) flow/finish.tcl flow/route_checks.tcl $(back_tcl))
 
 $(FLOW_DIR)/10_final.gds.sha: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/kit.sha FORCE
@@ -79,6 +83,10 @@ $(FLOW_DIR)/9_eco2.odb: $(FLOW_DIR)/9_eco2.sha
 # endpoints under its margins and routes the whole block again.
 $(FLOW_DIR)/9_eco3.odb: $(FLOW_DIR)/9_eco3.sha
 	$(call run,BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco3.tcl,9_eco3)
+
+# The flavour round again, on the wires that the hold round routed
+$(FLOW_DIR)/9_eco4.odb: $(FLOW_DIR)/9_eco4.sha
+	$(call run,ECO2_FROM=9_eco3 ECO2_TO=9_eco4 BACK_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(OPENROAD) -no_init -exit flow/eco2.tcl,9_eco4)
 
 $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def &: $(FLOW_DIR)/10_final.sha
 	$(call run,$(back_openroad) -no_init -exit flow/finish.tcl,10_final)

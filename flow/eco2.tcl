@@ -7,8 +7,23 @@
 # the final timing. It mends what the first round's estimated new wires
 # left.
 
+# The round runs twice: on the first round's routed wires (9_eco to
+# 9_eco2), and on the hold round's (9_eco3 to 9_eco4), whose route of the
+# whole block moves wires on paths that no cell of that round touched.
+#
+# The run after the hold round reads the SPEF before the constraints, so
+# that the port budgets count from the register that sign-off takes (see
+# flow/eco3_view.tcl). The run before it reads the constraints first, as
+# when run r22 laid the block out: the other order changes its database,
+# and so the hold round's input and route, for port paths that the hold
+# round reads again as sign-off does.
+
 source flow/back_open.tcl
-read_db $build_dir/9_eco.odb
+set eco2_from [expr {[info exists ::env(ECO2_FROM)] ? $::env(ECO2_FROM) : "9_eco"}]
+set eco2_to [expr {[info exists ::env(ECO2_TO)] ? $::env(ECO2_TO) : "9_eco2"}]
+set spef_first [expr {$eco2_to ne "9_eco2"}]
+puts "ECO2: $eco2_from to $eco2_to"
+read_db $build_dir/$eco2_from.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -18,7 +33,9 @@ foreach corner {SS TT FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_built_constraints
+if {!$spef_first} {
+    read_built_constraints
+}
 set_wires
 
 # Time the routed wires through a SPEF file read for each corner, as the
@@ -34,7 +51,11 @@ proc eco_parasitics {odb} {
     }
     file delete $spef
 }
-eco_parasitics $build_dir/9_eco.odb
+eco_parasitics $build_dir/$eco2_from.odb
+if {$spef_first} {
+    read_built_constraints
+}
+puts "ECO2: port budgets from [array names ::clock_arrival::chosen]"
 
 # Balance of the two clock trees at the crossing flops, by corner, as the
 # project's clock report reads it (bound 30 ps)
@@ -460,4 +481,4 @@ eco_summary "after, routed wires"
 if {!$setup_met || !$hold_met} {
     puts "ECO2: endpoints remain under the margins, see the rounds above"
 }
-write_stage 9_eco2
+write_stage $eco2_to

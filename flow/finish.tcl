@@ -2,7 +2,7 @@
 
 source flow/back_open.tcl
 source flow/route_checks.tcl
-read_db $build_dir/9_eco3.odb
+read_db $build_dir/9_eco4.odb
 set block [ord::get_db_block]
 
 # Check antennas
