@@ -11,8 +11,10 @@ if {$corner ne ""} {
 read_db $db_file
 set block [ord::get_db_block]
 
+# Repair names its cells hold<N>; the hold round on the routed wires names
+# its own eco3_hold_<N>
 proc is_hold {inst} {
-    return [regexp {^hold[0-9]+$} [$inst getName]]
+    return [regexp {^(hold|eco3_hold_)[0-9]+$} [$inst getName]]
 }
 
 proc input_net {inst} {
@@ -117,7 +119,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$buffers == 0} {
-    puts "hold buffers: none named hold* in $db_file"
+    puts "hold buffers: none named hold* or eco3_hold_* in $db_file"
 }
 puts "hold buffers: $buffers in $db_file"
 dict for {class count} $counts {
