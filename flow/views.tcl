@@ -29,6 +29,30 @@ proc reserved_track_hit {low high} {
     return [expr {$track < $high + $track_reach ? $track : ""}]
 }
 
+# Cut resistances of the platform's RC settings
+#
+# The technology LEF gives every cut from V1 to V7 17.6 ohm, where the
+# platform's set_layer_rc lines give 17.2 ohm for V1 to V3, 11.8 ohm for V4
+# and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8 (in kilohms there), and
+# sign-off extracts with those. With the LEF's values the views read setup
+# at SS 2.1 ps and hold at FF 1.0 ps below sign-off on r23's database.
+proc set_cut_resistances {} {
+    global platform_dir
+    set channel [open $platform_dir/setRC.tcl]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+            [[ord::get_db_tech] findLayer $name] setResistance [expr {$kohms * 1000.0}]
+            incr count
+        }
+    }
+    close $channel
+    if {!$count} {
+        error "no cut resistance found in $platform_dir/setRC.tcl"
+    }
+    puts "Views: $count cut resistances from the platform's RC settings"
+}
+
 switch $view {
     lef {
         # Mark the clock pins
@@ -157,6 +181,7 @@ switch $view {
         read_constraints constraints/bevp_func.sdc
         rename ::set_driving_cell {}
         namespace eval :: { namespace import sta::set_driving_cell }
+        set_cut_resistances
         puts "Views: parasitics [load_parasitics]"
 
         set lib $views_dir/bevp_$corner.lib
@@ -236,6 +261,7 @@ switch $view {
         #
         # Neither the database nor the DEF may be written after this,
         # because extraction drops the router's patches from the wires.
+        set_cut_resistances
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         set spef $views_dir/bevp.spef
