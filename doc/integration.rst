@@ -6,11 +6,9 @@ with its views as *Bainbridge-BEVP hand-off views* describes them. These
 notes give what the chip must provide around it: the clocks and resets, the
 port budgets, the routing over the block, the supply and the scan access.
 Every measured figure is given once, in `Figures`_, with the run that made
-it, and the text names the row. The figures are those of run r22, the
-layout of 770ff4b, whose sign-off misses hold at FF by 8.4 ps on 43
-endpoints (row *hold slack*), so this layout is not yet signed off.
-Releases 1.0 (run r12) and 1.1 (run r21) are signed off with the
-figures of their own run records.
+it, and the text names the row. The figures are those of run r23, the
+layout of edf2166, which is signed off. Releases 1.0 (run r12) and 1.1
+(run r21) are signed off with the figures of their own run records.
 
 Clocks
 ------
@@ -33,8 +31,8 @@ Each timing model counts from the block's clock pins and so contains the
 block's own insertion delay (row *clock insertion delay*). The chip's clock
 tree must balance its other sinks against that latency. Inside the block the
 ``cfg_clk`` tree is balanced to the ``clk`` tree at the registers that cross
-between the domains, within 30 ps: in r22 ``cfg_clk`` reaches them 8.1 ps
-after ``clk`` at SS and 0.7 ps after it at FF, on the block's own trees
+between the domains, within 30 ps: in r23 ``cfg_clk`` reaches them 8.3 ps
+after ``clk`` at SS and 0.8 ps after it at FF, on the block's own trees
 from its two pins.
 
 Resets
@@ -157,7 +155,7 @@ The specification allows a static IR drop of 2% of the supply per rail, from
 the chip's supply to the cells of the block. That budget is shared between
 the chip's grid and the block's own grid. The block's own drop, from its M9
 pins to its cells at the workload's power, is in the row *static IR drop*.
-On the r22 database it is 1.60% on ``VDD`` and 1.57% on ``VSS``, which
+On the r23 database it is 1.60% on ``VDD`` and 1.57% on ``VSS``, which
 leaves 0.40% and 0.43% of the supply for the chip's grid. Sign-off computes
 it with every M9 strap held at the ideal supply.
 
@@ -189,21 +187,21 @@ take the SRAMs' layout from the supplier.
 ======================= ============================================ ========================= ========
 figure                  value                                        run                       estimate
 ======================= ============================================ ========================= ========
-clock insertion delay   ``clk`` 276.0 ps at SS, 215.1 ps at TT,      r22 sign-off (770ff4b)    no
-                        182.5 ps at FF; ``cfg_clk`` 275.0, 213.0
+clock insertion delay   ``clk`` 276.0 ps at SS, 215.1 ps at TT,      r23 sign-off (edf2166)    no
+                        182.4 ps at FF; ``cfg_clk`` 275.1, 213.0
                         and 179.4 ps (mean arrival over the
                         registers)
-setup slack, func       +5.5 ps at SS, +203.8 ps at TT, +282.2 ps    r22 sign-off              yes
+setup slack, func       +8.5 ps at SS, +201.9 ps at TT, +279.5 ps    r23 sign-off              yes
                         at FF
-hold slack, both modes  +14.8 ps at SS, +3.5 ps at TT, -8.4 ps at    r22 sign-off              yes
-                        FF (43 endpoints miss)
-static IR drop          ``VDD`` 1.60% (11.2 mV), ``VSS`` 1.57%       r22 sign-off              yes
+hold slack, both modes  +20.8 ps at SS, +11.0 ps at TT, +3.0 ps at   r23 sign-off              yes
+                        FF
+static IR drop          ``VDD`` 1.60% (11.2 mV), ``VSS`` 1.57%       r23 sign-off              yes
                         (11.0 mV) of 0.7 V
-power, workload         95.9 mW at TT, 48.6 mW of it in the SRAMs,   r22 sign-off              yes
+power, workload         95.9 mW at TT, 48.6 mW of it in the SRAMs,   r23 sign-off              yes
                         10.5 mW in the clock network
-warm throughput         1.0 sample per cycle on the RTL; not         r22 sign-off bench        no
-                        measured on r22's final netlist
-scan chains             8 chains of 1,214 or 1,215 flops, one        r22 (770ff4b)             no
+warm throughput         1.0 sample per cycle on the RTL and 1.0000   r23 sign-off bench and    no
+                        on the final netlist                         netlist throughput
+scan chains             8 chains of 1,214 or 1,215 flops, one        r23 (edf2166)             no
                         lockup latch
-die                     260.064 x 174.42 um                          r22 database              no
+die                     260.064 x 174.42 um                          r23 database              no
 ======================= ============================================ ========================= ========

@@ -388,7 +388,13 @@ The tree stage therefore builds the clock in the following steps:
    from SLVT to RVT, took the routed offset from -32.6 to -22.3 ps at SS and
    from -19.7 to -16.1 ps at FF. The same round steps the leaf buffers of
    the few register groups that still miss setup or hold on the routed
-   wires (three in r11).
+   wires (three in r11). After it, the hold round puts delay cells before
+   the last scan inputs and input-port data inputs under their hold
+   margins at FF and routes the block again, and the flavour round runs
+   once more on those wires, since that route moves wires on other paths
+   too (r23: one register from L to SL, setup at SS from -17.1 to
+   +6.4 ps). Both read the extracted wires before the constraints, so
+   that the port budgets count from the register that sign-off takes.
 
 The table gives ``clk`` at SS from the project's clock report: on the tree
 stage's estimates for r3, r7 and r9, and on the routed and extracted tree

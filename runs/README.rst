@@ -65,6 +65,10 @@ r22  770ff4b   8_grt        +21.5     0          -3.4          0        n/a   no
 r22  770ff4b   9_route ††   -26.6     -114       -7.7          n/a      0     not read  not read
 r22  770ff4b   9_eco2       +3.7      0          -12.4 (FF)    n/a      0     not read  not read
 r22  770ff4b   10_final     +5.5      0          -8.4 (FF)     0        0     111,068   14,392 cells
+r23  41b0c50   9_eco3 ‡‡    +279.7    not read   +2.0 (FF)     n/a      0     not read  not read
+r23  41b0c50   10_final     -15.2     -29.0      +3.0 (FF)     0        0     not read  not read
+r23  edf2166   9_eco4       +6.4      0          +2.0 (FF)     n/a      0     not read  not read
+r23  edf2166   10_final     +8.5      0          +3.0 (FF)     0        0     111,208   14,404 cells
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -87,7 +91,9 @@ lanes' stage registers were kept), three threads. †† Extracted in a
 session of its own and timed at SS, before the ECO. The r20 9_eco2 row is
 the second round's own reading on the routed wires, the 10_final row
 sign-off's. The r21 rows are the same kinds; its 9_route hold is the
-ECO's first reading at its worst corner.
+ECO's first reading at its worst corner. ‡‡ The hold round's own view
+after its route, FF alone, so its setup figure is at FF. r23 continues
+r22's clone; its 9_eco4 row is the second flavour round's own reading.
 
 Records
 -------
@@ -172,3 +178,7 @@ Records
   SRAM from its nearest net: the SRAM clock rows, the hold miss at FF that
   sign-off found, and the hold round that stopped with DRT-1231 in its
   route beside the kept wires.
+- ``r23_hold_round.rst``: r22's clone restarted at the hold round: the
+  port budget register that the flow chose on wire estimates, the hold
+  round and the second flavour round that closed the layout, and sign-off's
+  PASS.

@@ -187,3 +187,5 @@ Not run or still open
   not run on r22.
 - The hold round's margin for input-port paths (15 ps) rests on one
   comparison with sign-off's port budgets, on one path of r22.
+- Run r23 (``runs/r23_hold_round.rst``) continues this clone from the
+  hold round.

@@ -7,64 +7,67 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-**`main` is not signed off.** Its RTL raises the error event on every
-failed burst, so a W1C of ERROR or a `cfg_rst_n` alone in mid-job no
-longer stops the job's later failures from setting ERROR and `cfg_irq`
-(770ff4b; bench runs `misses` and `resets_alone`, 6761e24). The tree stage
-hangs each SRAM from the ungated `clk` net nearest its clock pin, and the
-clock report bounds the SRAM clock slew at 60 ps. Run r22
-(`runs/r22_error_mend.rst`), `make signoff` from a clean clone with an
-empty `build/` on 770ff4b, laid the block out and ended `SIGNOFF FAIL
-bevp: 27 passed; failed: slack`: hold at FF misses by 8.4 ps on 43
-endpoints, mostly input-port paths into `u_fill.beat_data`. Every other
-sign-off check and every own check passed. The hold round `9_eco3`
-(0809f5e), which puts delay cells before such endpoints on the routed
-wires, stopped in its route of the changed nets with the router's DRT-1231
-on kept nets. Since e740ba4 it routes the whole block again: in r22's
-clone that version routed with 0 markers, and sign-off's slack check on
-its final database (`signoff run --only slack`) reads setup +7.4 ps at SS
-and hold -1.7 ps at FF on 3 endpoints, still a miss. Releases 1.0 and 1.1 are signed off as
-recorded under Releases below.
+**`main` is signed off** (run r23, `runs/r23_hold_round.rst`: `SIGNOFF
+PASS bevp: 28 passed`, every own check passed). Its RTL raises the error
+event on every failed burst, so a W1C of ERROR or a `cfg_rst_n` alone in
+mid-job no longer stops the job's later failures from setting ERROR and
+`cfg_irq` (770ff4b; bench runs `misses` and `resets_alone`, 6761e24). The
+tree stage hangs each SRAM from the ungated `clk` net nearest its clock
+pin, and the clock report bounds the SRAM clock slew at 60 ps. Run r22
+laid that out by `make signoff` from a clean clone with an empty
+`build/` and missed hold at FF on input-port paths. Two flow changes
+closed it: the hold round `9_eco3` reads the SPEF before the constraints,
+so that its port budgets count from the same register as sign-off's
+(41b0c50), and the threshold voltage round runs again on the hold round's
+wires as `9_eco4` (edf2166). r23 ran those two stages, the final stage and
+sign-off in r22's clone, where the content stamps kept r22's earlier
+stages; it is not one run from an empty `build/`, which at main takes
+about 4 h 40 min by r22's and r23's stage times. The release bars
+(`signoff run --release`) pass on the same database, and the hand-off
+views read back with sign-off's timing (`make views-check`, 2696eda).
+Releases 1.0 and 1.1 are signed off as recorded under Releases below.
 
-![Layout of run r22 (10_final, 770ff4b): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r22_layout.png)
+![Layout of run r23 (10_final, edf2166): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r23_layout.png)
 
 ## Targets and measured results
 
-The figures are run r22's first try (`runs/r22_error_mend.rst`): the
-layout stages ran the files of 770ff4b, and the own checks and sign-off
-ran in the same clone at 4acd32d, whose later commits change only the
-testbench and documents. Figures that depend on the SRAMs rest on
-their typical-only Liberty views and are estimates.
+The figures are run r23's (`runs/r23_hold_round.rst`): the stages up to
+`9_eco2` are r22's, from the files of 770ff4b, which are unchanged at
+edf2166; the hold round ran the files of 41b0c50, and the second
+flavour round, the final stage, the own checks and sign-off those of
+edf2166. Figures that depend on the SRAMs rest on their typical-only
+Liberty views and are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, every run | pass | 11 of 11 pass, `misses` and `resets_alone` with ERROR cleared or reset in mid-job | 6761e24, `signoff run --only lock,design,bench,coverage,mutants`; 4acd32d, r22 sign-off |
-| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL; the final netlist (`make netlist-throughput`) was not run for r22 | 4acd32d, r22 sign-off (workload) |
-| coverage | 90% of lines and branches | 100% and 100% (833 lines, 270 branches) | 4acd32d, r22 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 108 are equivalent, see `tb/README.rst`) | 4acd32d, r22 sign-off |
-| four-state reset check | no unknown control output | pass | 4acd32d, r22 own checks |
-| gate-level simulation | bench passes on both netlists | 22 of 22 | 4acd32d, r22 sign-off |
-| equivalence, RTL match | proved | proved: 9,725 of 9,725 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs equal to the synthesized netlist | 4acd32d, r22 sign-off |
-| setup at SS, 943 ps | WNS 0 | +5.5 ps | 4acd32d, r22 sign-off |
-| setup at TT | WNS 0 | +203.8 ps | 4acd32d, r22 sign-off |
-| hold, both modes | WNS 0 at every corner | +14.8 ps at SS, +3.5 ps at TT, -8.4 ps at FF in both modes (43 of 20,993 endpoints, the worst `m_axi_rdata[163]` to `u_fill.beat_data[163]_reg/D`): missed | 4acd32d, r22 sign-off |
-| port registers from the clk mean | within 47.15 ps | 42.0 ps at SS, 39.1 ps at TT, 38.0 ps at FF, `u_fill.beat_data[36]_reg`; 0 of 560 over | 4acd32d, r22 sign-off |
-| clock pin slew at TT | at most 60 ps | 40.8 ps, `g_lane[1].u_pool.product_low[18]_reg/CLK` | 4acd32d, r22 sign-off |
-| SRAM clock pin slew | at most 60 ps at SS and FF (plan, Clock tree, step 5) | 25.2 to 34.2 ps at SS, 15.6 to 25.4 ps at FF; taps 61.2 to 130.9 um from the pins (estimates) | 4acd32d, r22 clock report of 10_final |
-| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | 8.1 ps at SS, 0.7 ps at FF (cfg_clk less clk) | 4acd32d, r22 clock report of 10_final |
-| clk mean insertion, routed | under 350 ps at SS (project's aim) | 277.3 ps at SS, 183.7 ps at FF | 4acd32d, r22 clock report of 10_final |
-| clk skew over registers, routed | at most 65 ps at SS (project's aim) | 90.2 ps at SS, 67.8 ps at FF: missed | 4acd32d, r22 clock report of 10_final |
-| signal slew | Liberty's 320 ps | 279 ps at SS, `place19020/A` | 4acd32d, r22 sign-off |
-| static IR drop | 2% per rail | VDD 1.60%, VSS 1.57% (estimate: SRAM power from Liberty) | 4acd32d, r22 sign-off |
-| power, workload at TT | at most 100 mW (goal) | 95.94 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | 4acd32d, r22 sign-off |
-| standard-cell area | at most 14,800 um2 (goal) | 14,391.7 um2 | 4acd32d, r22 sign-off |
-| routing | no overflow, no DRC | global overflow 0, 0 router markers after each route, DRC and LVS pass | 4acd32d, r22 |
-| port cells beside their pins, M7 reservation, SLVT share | as in the final target check | farthest port cell 34.6 um (`u_cfg.read_address_valid_reg`), ready inputs' first gates 1.5 to 19.1 um; 4,823 M7 shapes, none on a reserved track; 6.9% SLVT (7,610 cells) | 4acd32d, r22 final target check |
-| placed cells | at most 114,000 | 111,068 | 4acd32d, r22 sign-off |
-| hold cells | at most 4,000, of them at most 1,000 on scan links | 2,210, 937 of them on scan links (693 on input ports, 580 other) | r22's 10_final database, `scripts/hold_buffers.tcl` (HB3xp67 and BUF cells named `hold*`) |
-| die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | 4acd32d, r22 sign-off |
-| scan | eight equal chains | 8 chains of 1,214 or 1,215 flops, 1 lockup latch; flush passes on the stitched and on the final netlist | 4acd32d, r22 own checks |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL bevp: 27 passed; failed: slack` (hold at FF); record compared; every own check passes: missed | 4acd32d, r22 |
+| bench, every run | pass | 11 of 11 pass, `misses` and `resets_alone` with ERROR cleared or reset in mid-job | 6761e24, `signoff run --only lock,design,bench,coverage,mutants`; edf2166, r23 sign-off |
+| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL; 1.0000 on the final netlist (`make netlist-throughput`) | edf2166, r23 sign-off (workload); 2696eda, r23 netlist throughput |
+| coverage | 90% of lines and branches | 100% and 100% (833 lines, 270 branches) | edf2166, r23 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 108 are equivalent, see `tb/README.rst`) | edf2166, r23 sign-off |
+| four-state reset check | no unknown control output | pass | edf2166, r23 own checks |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | edf2166, r23 sign-off |
+| equivalence, RTL match | proved | proved: 9,725 of 9,725 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs equal to the synthesized netlist | edf2166, r23 sign-off |
+| setup at SS, 943 ps | WNS 0 | +8.5 ps, `u_proj.x_product[27]_reg/D` | edf2166, r23 sign-off |
+| setup at TT | WNS 0 | +201.9 ps | edf2166, r23 sign-off |
+| hold, both modes | WNS 0 at every corner | +20.8 ps at SS, +11.0 ps at TT, +3.0 ps at FF (`u_proj.side_pipe[81]_reg/D`) | edf2166, r23 sign-off |
+| port registers from the clk mean | within 47.15 ps | 41.3 ps at SS, 38.5 ps at TT, 37.5 ps at FF, `u_fill.beat_data[36]_reg`; 0 of 560 over | edf2166, r23 sign-off |
+| clock pin slew at TT | at most 60 ps | 40.3 ps, `g_lane[1].u_pool.product_low[19]_reg/CLK` | edf2166, r23 sign-off |
+| SRAM clock pin slew | at most 60 ps at SS and FF (plan, Clock tree, step 5) | 25.2 to 32.3 ps at SS, 15.6 to 23.4 ps at FF; taps 61.2 to 130.9 um from the pins (estimates) | edf2166, r23 clock report of 10_final |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | 8.3 ps at SS, 0.8 ps at FF (cfg_clk less clk) | edf2166, r23 clock report of 10_final |
+| clk mean insertion, routed | under 350 ps at SS (project's aim) | 277.2 ps at SS, 183.7 ps at FF | edf2166, r23 clock report of 10_final |
+| clk skew over registers, routed | at most 65 ps at SS (project's aim) | 90.3 ps at SS, 67.3 ps at FF: missed | edf2166, r23 clock report of 10_final |
+| signal slew | Liberty's 320 ps | 278 ps at SS, `place19020/A` | edf2166, r23 sign-off |
+| static IR drop | 2% per rail | VDD 1.60%, VSS 1.57% (estimate: SRAM power from Liberty) | edf2166, r23 sign-off |
+| power, workload at TT | at most 100 mW (goal) | 95.95 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | edf2166, r23 sign-off |
+| standard-cell area | at most 14,800 um2 (goal) | 14,403.9 um2 | edf2166, r23 sign-off |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after each route, DRC and LVS pass | r22 (global route, route, ECO); 41b0c50, r23 hold round; edf2166, r23 sign-off |
+| port cells beside their pins, M7 reservation, SLVT share | as in the final target check | farthest port cell 34.6 um (`u_cfg.read_address_valid_reg`), ready inputs' first gates 1.5 to 19.1 um; 4,923 M7 shapes, none on a reserved track; 6.8% SLVT (7,611 cells) | edf2166, r23 final target check |
+| placed cells | at most 114,000 | 111,208 | edf2166, r23 sign-off |
+| hold cells | at most 4,000, of them at most 1,000 on scan links | 2,350, 947 of them on scan links (819 on input ports, 584 other) | r23's 10_final database, `scripts/hold_buffers.tcl` (HB3xp67 and BUF cells named `hold<N>` or `eco3_hold_<N>`) |
+| die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | edf2166, r23 sign-off |
+| scan | eight equal chains | 8 chains of 1,214 or 1,215 flops, 1 lockup latch; flush passes on the stitched and on the final netlist | edf2166, r23 own checks |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS bevp: 28 passed`; record compared with r20's figures, then renewed with r23's (`--record`); every own check passes; with the release bars (`signoff run --release`) also `SIGNOFF PASS bevp: 28 passed` | edf2166, r23 sign-off and release run |
+| hand-off views | read back, timing equal to sign-off's | `VIEWS READ`: 12 of 12 slack figures within 0.1 ps of sign-off's | 2696eda, r23 `make views-check` |
 
 ## RTL freeze
 
@@ -93,8 +96,8 @@ cc35525 in run r3 unless named otherwise:
 | 11 | the floorplan check and the placed timing of the coefficient read path (r1, r2) |
 | 12 | needs no run |
 | 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
-| 16 | the SRAM rows of the clock report, which fail on a clock slew over 60 ps (the plan's Clock tree, step 5; seen failing on a bad database, `tests/cases/sram_clock_slew.tcl`): 25.2 to 34.2 ps at SS and 15.6 to 25.4 ps at FF on the routed r22 database, with the tap buffers 61 to 131 um from the pins (estimates); 24.7 to 33.3 ps at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT); and sign-off's clocks check, which passes in r10, r11, r12 and r22 |
-| 17 | sign-off's port skew, which passes in r10, r11, r12 and r21 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
+| 16 | the SRAM rows of the clock report, which fail on a clock slew over 60 ps (the plan's Clock tree, step 5; seen failing on a bad database, `tests/cases/sram_clock_slew.tcl`): 25.2 to 34.2 ps at SS and 15.6 to 25.4 ps at FF on the routed r22 database and 25.2 to 32.3 ps at SS and 15.6 to 23.4 ps at FF on r23's, with the tap buffers 61 to 131 um from the pins (estimates); 24.7 to 33.3 ps at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT); and sign-off's clocks check, which passes in r10, r11, r12, r22 and r23 |
+| 17 | sign-off's port skew, which passes in r10, r11, r12, r21, r22 and r23 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
 | 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
 | 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; placement now fixes the ready inputs' first gates beside their pins: 1.1 to 21.2 um from them on the r13 placed database, 1.1 to 20.2 um on the r20 final database (r12: up to 22.9 um) |
 
@@ -293,7 +296,7 @@ round, took 1 h 07 min to the verdict.
 | `make place` | synthesis, floorplan, power grid, scan flop replacement and placement, each stage redone only when the content of its inputs changes |
 | `make report` | timing reports of the placed design at SS and FF in both modes |
 | `make scan scan_flush` | scan stitching and the flush simulation of every chain |
-| `make cts groute droute eco eco2 eco3 finish gds` | clock trees, global route with repair, detailed route, the timing ECO on the routed wires with a second detailed route, a second ECO round of threshold voltage swaps on the routed wires, which routes nothing, a hold round that puts delay cells before the last hold misses and routes the block again, the final database with fill and its DEF, and the GDS |
+| `make cts groute droute eco eco2 eco3 eco4 finish gds` | clock trees, global route with repair, detailed route, the timing ECO on the routed wires with a second detailed route, a second ECO round of threshold voltage swaps on the routed wires, which routes nothing, a hold round that puts delay cells before the last hold misses and routes the block again, the threshold voltage round again on the hold round's wires (`9_eco4`), the final database with fill and its DEF, and the GDS |
 | `make views` | the hand-off views (`doc/handoff.rst`) |
 | `make views-check` | reads every view back with the tool that uses it and compares its timing with the sign-off run of the same database |
 | `make netlist-throughput` | the testbench's workload on the final netlist of the views, which fails without the throughput figure |
@@ -320,14 +323,18 @@ passed in 35 min 36 s with an empty HOME, pinned to three cores beside the
 ECO runs of r13; the commits after it change the ECO scripts, the ECO's
 lines of `flow/back.mk` and documents. From clean clones of 4acd32d and
 e688fb5 it passed in 24 min 34 s and 23 min 11 s with an empty HOME,
-pinned to three cores beside the tree stage and the hold round of r22.
+pinned to three cores beside the tree stage and the hold round of r22,
+and from a clean clone of edf2166 in 29 min 27 s with an empty HOME,
+pinned to three cores beside r23's sign-off run.
 The back end after placement takes about four and a half hours and is not
 part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
 about 30 min; in r11 the second ECO round took 4 min and the sign-off run
 about 30 min. The whole of r12, from an empty `build/` to the sign-off
 verdict, took 5 h 10 min, and r22's first try, without the hold round,
-3 h 47 min. Detailed route and the ECO each take up to 40 GB, so nothing
+3 h 47 min. In r23 the hold round took 48 min (its route of the whole
+block 43 min), the second flavour round 3 min, and the own checks and
+sign-off about 50 min. Detailed route and the ECO each take up to 40 GB, so nothing
 large can run beside them on a 48 GB machine.
 
 ## Tools
