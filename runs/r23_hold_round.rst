@@ -38,9 +38,11 @@ SPEF first         ``g_lane[2].u_interp.edge_fy[0]_reg/CLK``    hold -1.69 ps
 sign-off                                                        hold -1.694 ps, with that register
 ================== =========================================== ===================================
 
-So the 10.7 ps by which sign-off's port budget read r22's worst path
-tighter than the flow was this choice, and the hold round's 15 ps margin
-for port paths sat on the wrong reference.
+On that database the choice alone moved the path by 11.1 ps. That is
+close to the 10.7 ps by which sign-off read r22's worst port path tighter
+than the hold round did on the first try's database, where the register
+was not compared; the round's 15 ps margin for port paths was taken on
+the other register.
 
 First start: the hold round of 41b0c50
 --------------------------------------
