@@ -324,8 +324,9 @@ ECO runs of r13; the commits after it change the ECO scripts, the ECO's
 lines of `flow/back.mk` and documents. From clean clones of 4acd32d and
 e688fb5 it passed in 24 min 34 s and 23 min 11 s with an empty HOME,
 pinned to three cores beside the tree stage and the hold round of r22,
-and from a clean clone of edf2166 in 29 min 27 s with an empty HOME,
-pinned to three cores beside r23's sign-off run.
+from a clean clone of edf2166 in 29 min 27 s with an empty HOME,
+pinned to three cores beside r23's sign-off run, and from a clean clone of
+ea6dd75 in 24 min 59 s with an empty HOME and every core free.
 The back end after placement takes about four and a half hours and is not
 part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
