@@ -6,9 +6,10 @@ with its views as *Bainbridge-BEVP hand-off views* describes them. These
 notes give what the chip must provide around it: the clocks and resets, the
 port budgets, the routing over the block, the supply and the scan access.
 Every measured figure is given once, in `Figures`_, with the run that made
-it, and the text names the row. The figures are those of run r23, the
-layout of edf2166, which is signed off. Releases 1.0 (run r12) and 1.1
-(run r21) are signed off with the figures of their own run records.
+it, and the text names the row. The figures are those of run r24, one
+``make signoff`` of 22e4dc6 from a clean clone, which is signed off.
+Releases 1.0 (run r12) and 1.1 (run r21) are signed off with the figures
+of their own run records.
 
 Clocks
 ------
@@ -31,7 +32,7 @@ Each timing model counts from the block's clock pins and so contains the
 block's own insertion delay (row *clock insertion delay*). The chip's clock
 tree must balance its other sinks against that latency. Inside the block the
 ``cfg_clk`` tree is balanced to the ``clk`` tree at the registers that cross
-between the domains, within 30 ps: in r23 ``cfg_clk`` reaches them 8.3 ps
+between the domains, within 30 ps: in r24 ``cfg_clk`` reaches them 8.3 ps
 after ``clk`` at SS and 0.8 ps after it at FF, on the block's own trees
 from its two pins.
 
@@ -155,7 +156,7 @@ The specification allows a static IR drop of 2% of the supply per rail, from
 the chip's supply to the cells of the block. That budget is shared between
 the chip's grid and the block's own grid. The block's own drop, from its M9
 pins to its cells at the workload's power, is in the row *static IR drop*.
-On the r23 database it is 1.60% on ``VDD`` and 1.57% on ``VSS``, which
+On the r24 database it is 1.60% on ``VDD`` and 1.57% on ``VSS``, which
 leaves 0.40% and 0.43% of the supply for the chip's grid. Sign-off computes
 it with every M9 strap held at the ideal supply.
 
@@ -187,21 +188,21 @@ take the SRAMs' layout from the supplier.
 ======================= ============================================ ========================= ========
 figure                  value                                        run                       estimate
 ======================= ============================================ ========================= ========
-clock insertion delay   ``clk`` 276.0 ps at SS, 215.1 ps at TT,      r23 sign-off (edf2166)    no
+clock insertion delay   ``clk`` 276.0 ps at SS, 215.1 ps at TT,      r24 sign-off (22e4dc6)    no
                         182.4 ps at FF; ``cfg_clk`` 275.1, 213.0
                         and 179.4 ps (mean arrival over the
                         registers)
-setup slack, func       +8.5 ps at SS, +201.9 ps at TT, +279.5 ps    r23 sign-off              yes
+setup slack, func       +8.5 ps at SS, +201.9 ps at TT, +279.5 ps    r24 sign-off              yes
                         at FF
-hold slack, both modes  +20.8 ps at SS, +11.0 ps at TT, +3.0 ps at   r23 sign-off              yes
+hold slack, both modes  +20.8 ps at SS, +11.0 ps at TT, +3.0 ps at   r24 sign-off              yes
                         FF
-static IR drop          ``VDD`` 1.60% (11.2 mV), ``VSS`` 1.57%       r23 sign-off              yes
+static IR drop          ``VDD`` 1.60% (11.2 mV), ``VSS`` 1.57%       r24 sign-off              yes
                         (11.0 mV) of 0.7 V
-power, workload         95.9 mW at TT, 48.6 mW of it in the SRAMs,   r23 sign-off              yes
+power, workload         95.9 mW at TT, 48.6 mW of it in the SRAMs,   r24 sign-off              yes
                         10.5 mW in the clock network
-warm throughput         1.0 sample per cycle on the RTL and 1.0000   r23 sign-off bench and    no
+warm throughput         1.0 sample per cycle on the RTL and 1.0000   r24 sign-off bench and    no
                         on the final netlist                         netlist throughput
-scan chains             8 chains of 1,214 or 1,215 flops, one        r23 (edf2166)             no
+scan chains             8 chains of 1,214 or 1,215 flops, one        r24 (22e4dc6)             no
                         lockup latch
-die                     260.064 x 174.42 um                          r23 database              no
+die                     260.064 x 174.42 um                          r24 database              no
 ======================= ============================================ ========================= ========

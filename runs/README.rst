@@ -69,6 +69,7 @@ r23  41b0c50   9_eco3 ‡‡    +279.7    not read   +2.0 (FF)     n/a      0   
 r23  41b0c50   10_final     -15.2     -29.0      +3.0 (FF)     0        0     not read  not read
 r23  edf2166   9_eco4       +6.4      0          +2.0 (FF)     n/a      0     not read  not read
 r23  edf2166   10_final     +8.5      0          +3.0 (FF)     0        0     111,208   14,404 cells
+r24  22e4dc6 ※ 10_final     +8.5      0          +3.0 (FF)     0        0     111,208   14,404 cells
 ==== ========= ============ ========= ========== ============= ======== ===== ========= ====================
 
 ‡ Against the repair's own margins of 22 ps; hold is before its repair,
@@ -94,6 +95,8 @@ sign-off's. The r21 rows are the same kinds; its 9_route hold is the
 ECO's first reading at its worst corner. ‡‡ The hold round's own view
 after its route, FF alone, so its setup figure is at FF. r23 continues
 r22's clone; its 9_eco4 row is the second flavour round's own reading.
+※ r24 is one ``make signoff`` from a clean clone; every stage's database
+equals r23's, and its row is sign-off's.
 
 Records
 -------
@@ -182,3 +185,6 @@ Records
   port budget register that the flow chose on wire estimates, the hold
   round and the second flavour round that closed the layout, and sign-off's
   PASS.
+- ``r24_clean_run.rst``: ``make signoff`` of 22e4dc6 from a clean clone
+  with an empty build folder, in one go, with every stage's database equal
+  to r23's; every own check and the whole sign-off run pass.

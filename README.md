@@ -7,67 +7,51 @@ interpolates the INT8 features there, and pools them into a maximum and a
 mean per cell and channel, streamed out on AXI4-Stream. It is one flat ASAP7
 block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-**`main` is signed off** (run r23, `runs/r23_hold_round.rst`: `SIGNOFF
-PASS bevp: 28 passed`, every own check passed). Its RTL raises the error
-event on every failed burst, so a W1C of ERROR or a `cfg_rst_n` alone in
-mid-job no longer stops the job's later failures from setting ERROR and
-`cfg_irq` (770ff4b; bench runs `misses` and `resets_alone`, 6761e24). The
-tree stage hangs each SRAM from the ungated `clk` net nearest its clock
-pin, and the clock report bounds the SRAM clock slew at 60 ps. Run r22
-laid that out by `make signoff` from a clean clone with an empty
-`build/` and missed hold at FF on input-port paths. Two flow changes
-closed it: the hold round `9_eco3` reads the SPEF before the constraints,
-so that its port budgets count from the same register as sign-off's
-(41b0c50), and the threshold voltage round runs again on the hold round's
-wires as `9_eco4` (edf2166). r23 ran those two stages, the final stage and
-sign-off in r22's clone, where the content stamps kept r22's earlier
-stages; it is not one run from an empty `build/`, which at main takes
-about 4 h 40 min by r22's and r23's stage times. The release bars
-(`signoff run --release`) pass on the same database, and the hand-off
-views read back with sign-off's timing (`make views-check`, 2696eda).
-Releases 1.0 and 1.1 are signed off as recorded under Releases below.
+**`main` is signed off at commit 22e4dc6** by run r24
+(`runs/r24_clean_run.rst`): one `make signoff` from a clean clone with an
+empty `build/`, which passed every own check and ended `SIGNOFF PASS
+bevp: 28 passed`. The commits after 22e4dc6 change only documents and run
+records. Releases 1.0 and 1.1 are signed off as recorded under Releases
+below.
 
-![Layout of run r23 (10_final, edf2166): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r23_layout.png)
+![Layout of run r24 (10_final at 22e4dc6, byte for byte r23's): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r23_layout.png)
 
 ## Targets and measured results
 
-The figures are run r23's (`runs/r23_hold_round.rst`): the stages up to
-`9_eco2` are r22's, from the files of 770ff4b, which are unchanged at
-edf2166; the hold round ran the files of 41b0c50, and the second
-flavour round, the final stage, the own checks and sign-off those of
-edf2166. Figures that depend on the SRAMs rest on their typical-only
-Liberty views and are estimates.
+The figures are run r24's (`runs/r24_clean_run.rst`), one `make signoff`
+of 22e4dc6 from a clean clone with an empty `build/`. Figures that depend
+on the SRAMs rest on their typical-only Liberty views and are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, every run | pass | 11 of 11 pass, `misses` and `resets_alone` with ERROR cleared or reset in mid-job | 6761e24, `signoff run --only lock,design,bench,coverage,mutants`; edf2166, r23 sign-off |
-| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL; 1.0000 on the final netlist (`make netlist-throughput`) | edf2166, r23 sign-off (workload); 2696eda, r23 netlist throughput |
-| coverage | 90% of lines and branches | 100% and 100% (833 lines, 270 branches) | edf2166, r23 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 108 are equivalent, see `tb/README.rst`) | edf2166, r23 sign-off |
-| four-state reset check | no unknown control output | pass | edf2166, r23 own checks |
-| gate-level simulation | bench passes on both netlists | 22 of 22 | edf2166, r23 sign-off |
-| equivalence, RTL match | proved | proved: 9,725 of 9,725 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs equal to the synthesized netlist | edf2166, r23 sign-off |
-| setup at SS, 943 ps | WNS 0 | +8.5 ps, `u_proj.x_product[27]_reg/D` | edf2166, r23 sign-off |
-| setup at TT | WNS 0 | +201.9 ps | edf2166, r23 sign-off |
-| hold, both modes | WNS 0 at every corner | +20.8 ps at SS, +11.0 ps at TT, +3.0 ps at FF (`u_proj.side_pipe[81]_reg/D`) | edf2166, r23 sign-off |
-| port registers from the clk mean | within 47.15 ps | 41.3 ps at SS, 38.5 ps at TT, 37.5 ps at FF, `u_fill.beat_data[36]_reg`; 0 of 560 over | edf2166, r23 sign-off |
-| clock pin slew at TT | at most 60 ps | 40.3 ps, `g_lane[1].u_pool.product_low[19]_reg/CLK` | edf2166, r23 sign-off |
-| SRAM clock pin slew | at most 60 ps at SS and FF (plan, Clock tree, step 5) | 25.2 to 32.3 ps at SS, 15.6 to 23.4 ps at FF; taps 61.2 to 130.9 um from the pins (estimates) | edf2166, r23 clock report of 10_final |
-| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | 8.3 ps at SS, 0.8 ps at FF (cfg_clk less clk) | edf2166, r23 clock report of 10_final |
-| clk mean insertion, routed | under 350 ps at SS (project's aim) | 277.2 ps at SS, 183.7 ps at FF | edf2166, r23 clock report of 10_final |
-| clk skew over registers, routed | at most 65 ps at SS (project's aim) | 90.3 ps at SS, 67.3 ps at FF: missed | edf2166, r23 clock report of 10_final |
-| signal slew | Liberty's 320 ps | 278 ps at SS, `place19020/A` | edf2166, r23 sign-off |
-| static IR drop | 2% per rail | VDD 1.60%, VSS 1.57% (estimate: SRAM power from Liberty) | edf2166, r23 sign-off |
-| power, workload at TT | at most 100 mW (goal) | 95.95 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | edf2166, r23 sign-off |
-| standard-cell area | at most 14,800 um2 (goal) | 14,403.9 um2 | edf2166, r23 sign-off |
-| routing | no overflow, no DRC | global overflow 0, 0 router markers after each route, DRC and LVS pass | r22 (global route, route, ECO); 41b0c50, r23 hold round; edf2166, r23 sign-off |
-| port cells beside their pins, M7 reservation, SLVT share | as in the final target check | farthest port cell 34.6 um (`u_cfg.read_address_valid_reg`), ready inputs' first gates 1.5 to 19.1 um; 4,923 M7 shapes, none on a reserved track; 6.8% SLVT (7,611 cells) | edf2166, r23 final target check |
-| placed cells | at most 114,000 | 111,208 | edf2166, r23 sign-off |
-| hold cells | at most 4,000, of them at most 1,000 on scan links | 2,350, 947 of them on scan links (819 on input ports, 584 other) | r23's 10_final database, `scripts/hold_buffers.tcl` (HB3xp67 and BUF cells named `hold<N>` or `eco3_hold_<N>`) |
-| die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | edf2166, r23 sign-off |
-| scan | eight equal chains | 8 chains of 1,214 or 1,215 flops, 1 lockup latch; flush passes on the stitched and on the final netlist | edf2166, r23 own checks |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS bevp: 28 passed`; record compared with r20's figures, then renewed with r23's (`--record`); every own check passes; with the release bars (`signoff run --release`) also `SIGNOFF PASS bevp: 28 passed` | edf2166, r23 sign-off and release run |
-| hand-off views | read back, timing equal to sign-off's | `VIEWS READ`: 12 of 12 slack figures within 0.1 ps of sign-off's | 2696eda, r23 `make views-check` |
+| bench, every run | pass | 11 of 11 pass, `misses` and `resets_alone` with ERROR cleared or reset in mid-job | 6761e24, `signoff run --only lock,design,bench,coverage,mutants`; 22e4dc6, r24 sign-off |
+| warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL; 1.0000 on the final netlist (`make netlist-throughput`) | 22e4dc6, r24 sign-off (workload) and r24 `make netlist-throughput` |
+| coverage | 90% of lines and branches | 100% and 100% (833 lines, 270 branches) | 22e4dc6, r24 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 108 are equivalent, see `tb/README.rst`) | 22e4dc6, r24 sign-off |
+| four-state reset check | no unknown control output | pass | 22e4dc6, r24 own checks |
+| gate-level simulation | bench passes on both netlists | 22 of 22 | 22e4dc6, r24 sign-off |
+| equivalence, RTL match | proved | final netlist against the synthesized one proved in full: 9,725 of 9,725 registers' next states, 348 of 348 outputs and 1,099 of 1,099 macro inputs (`equiv`); synthesized netlist against the RTL (`rtl`): 348 of 348 outputs and 1,099 of 1,099 macro inputs proved, 8,355 of 9,884 registers' next states proved and 1,529 of 30,975 compare points on 20,000 random cycles only, which sign-off notes as not a full proof | 22e4dc6, r24 sign-off |
+| setup at SS, 943 ps | WNS 0 | +8.5 ps, `u_proj.x_product[27]_reg/D` | 22e4dc6, r24 sign-off |
+| setup at TT | WNS 0 | +201.9 ps | 22e4dc6, r24 sign-off |
+| hold, both modes | WNS 0 at every corner | +20.8 ps at SS, +11.0 ps at TT, +3.0 ps at FF (`u_proj.side_pipe[81]_reg/D`) | 22e4dc6, r24 sign-off |
+| port registers from the clk mean | within 47.15 ps | 41.3 ps at SS, 38.5 ps at TT, 37.5 ps at FF, `u_fill.beat_data[36]_reg`; 0 of 560 over | 22e4dc6, r24 sign-off |
+| clock pin slew at TT | at most 60 ps | 40.3 ps, `g_lane[1].u_pool.product_low[19]_reg/CLK` | 22e4dc6, r24 sign-off |
+| SRAM clock pin slew | at most 60 ps at SS and FF (plan, Clock tree, step 5) | 25.2 to 32.3 ps at SS, 15.6 to 23.4 ps at FF; taps 61.2 to 130.9 um from the pins (estimates) | 22e4dc6, r24 clock report of 10_final |
+| cfg_clk to clk at the crossing registers | within 30 ps at SS and FF (project's aim) | 8.3 ps at SS, 0.8 ps at FF (cfg_clk less clk) | 22e4dc6, r24 clock report of 10_final |
+| clk mean insertion, routed | under 350 ps at SS (project's aim) | 277.2 ps at SS, 183.7 ps at FF | 22e4dc6, r24 clock report of 10_final |
+| clk skew over registers, routed | at most 65 ps at SS (project's aim) | 90.3 ps at SS, 67.3 ps at FF: missed | 22e4dc6, r24 clock report of 10_final |
+| signal slew | Liberty's 320 ps | 278 ps at SS, `place19020/A` | 22e4dc6, r24 sign-off |
+| static IR drop | 2% per rail | VDD 1.60%, VSS 1.57% (estimate: SRAM power from Liberty) | 22e4dc6, r24 sign-off |
+| power, workload at TT | at most 100 mW (goal) | 95.95 mW, 48.6 mW of it in the SRAMs (estimate: the SRAMs have typical views only) | 22e4dc6, r24 sign-off |
+| standard-cell area | at most 14,800 um2 (goal) | 14,403.9 um2 | 22e4dc6, r24 sign-off |
+| routing | no overflow, no DRC | global overflow 0, 0 router markers after each route, DRC and LVS pass | 22e4dc6, r24 (global route, route, ECO, hold round) and r24 sign-off |
+| port cells beside their pins, M7 reservation, SLVT share | as in the final target check | farthest port cell 34.6 um (`u_cfg.read_address_valid_reg`), ready inputs' first gates 1.5 to 19.1 um; 4,923 M7 shapes, none on a reserved track; 6.8% SLVT (7,611 cells) | 22e4dc6, r24 final target check |
+| placed cells | at most 114,000 | 111,208 | 22e4dc6, r24 sign-off |
+| hold cells | at most 4,000, of them at most 1,000 on scan links | 2,350, 947 of them on scan links (819 on input ports, 584 other) | r24's 10_final database, `scripts/hold_buffers.tcl` (HB3xp67 and BUF cells named `hold<N>` or `eco3_hold_<N>`) |
+| die area, fixed at freeze | at most 45,400 um2 | 45,360 um2 (260.064 x 174.42 um) | 22e4dc6, r24 sign-off |
+| scan | eight equal chains | 8 chains of 1,214 or 1,215 flops, 1 lockup latch; flush passes on the stitched and on the final netlist | 22e4dc6, r24 own checks |
+| sign-off | SIGNOFF PASS | `make signoff` from a clean clone with an empty `build/`: every own check passes and `SIGNOFF PASS bevp: 28 passed`, record compared with r23's figures; the release bars (`signoff run --release`) were not run on r24, and passed (`SIGNOFF PASS bevp: 28 passed`) on r23's byte-equal database at edf2166 | 22e4dc6, r24 sign-off; edf2166, r23 release run |
+| hand-off views | read back, timing equal to sign-off's | `VIEWS READ`: 12 of 12 slack figures within 0.1 ps of sign-off's | 22e4dc6, r24 `make views-check` |
 
 ## RTL freeze
 
@@ -96,8 +80,8 @@ cc35525 in run r3 unless named otherwise:
 | 11 | the floorplan check and the placed timing of the coefficient read path (r1, r2) |
 | 12 | needs no run |
 | 14 | the `slack` check of both modes at SS, TT and FF, which passes on every path between the two clocks |
-| 16 | the SRAM rows of the clock report, which fail on a clock slew over 60 ps (the plan's Clock tree, step 5; seen failing on a bad database, `tests/cases/sram_clock_slew.tcl`): 25.2 to 34.2 ps at SS and 15.6 to 25.4 ps at FF on the routed r22 database and 25.2 to 32.3 ps at SS and 15.6 to 23.4 ps at FF on r23's, with the tap buffers 61 to 131 um from the pins (estimates); 24.7 to 33.3 ps at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT); and sign-off's clocks check, which passes in r10, r11, r12, r22 and r23 |
-| 17 | sign-off's port skew, which passes in r10, r11, r12, r21, r22 and r23 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
+| 16 | the SRAM rows of the clock report, which fail on a clock slew over 60 ps (the plan's Clock tree, step 5; seen failing on a bad database, `tests/cases/sram_clock_slew.tcl`): 25.2 to 34.2 ps at SS and 15.6 to 25.4 ps at FF on the routed r22 database and 25.2 to 32.3 ps at SS and 15.6 to 23.4 ps at FF on r23's and r24's, with the tap buffers 61 to 131 um from the pins (estimates); 24.7 to 33.3 ps at SS on the routed r10, r11 and r12 databases (r6: 177 to 243 ps at TT); and sign-off's clocks check, which passes in r10, r11, r12, r22, r23 and r24 |
+| 17 | sign-off's port skew, which passes in r10, r11, r12, r21, r22, r23 and r24 and failed in r20 (47.97 ps against 47.15 ps); the clock report's port registers, 17.2 ps from the mean at SS and at FF on the routed r11 and r12 databases, counted only the registers behind inputs until ab60275 (275 clk registers where sign-off counts 560), and counts sign-off's 560 from r21 on (31.4 ps at SS, 24.7 ps at FF); the ECO moves late port register groups from r18 on |
 | 18 | `make scan_flush_final`, run by `make signoff`; it passed on the r10, r11 and r12 final databases with the tree stage's gate copies |
 | 19 | the floorplan check's port cells, which fails on an unlisted input that meets logic (seen failing twice) and passes on the r10, r11 and r12 final databases; placement now fixes the ready inputs' first gates beside their pins: 1.1 to 21.2 um from them on the r13 placed database, 1.1 to 20.2 um on the r20 final database (r12: up to 22.9 um) |
 
@@ -332,8 +316,8 @@ part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
 about 30 min; in r11 the second ECO round took 4 min and the sign-off run
 about 30 min. The whole of r12, from an empty `build/` to the sign-off
-verdict, took 5 h 10 min, and r22's first try, without the hold round,
-3 h 47 min. In r23 the hold round took 48 min (its route of the whole
+verdict, took 5 h 10 min, r22's first try, without the hold round,
+3 h 47 min, and r24, at 22e4dc6, 5 h 17 min (4 h 35 min to the GDS). In r23 the hold round took 48 min (its route of the whole
 block 43 min), the second flavour round 3 min, and the own checks and
 sign-off about 50 min. Detailed route and the ECO each take up to 40 GB, so nothing
 large can run beside them on a 48 GB machine.
