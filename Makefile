@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/bevp.toml
 
-.PHONY: all test bench mutants xcheck early floorplan-targets signoff
+.PHONY: all test bench mutants wrap xcheck early floorplan-targets signoff
 
 all: test
 
@@ -18,6 +18,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
+# Range-bit bench: the bench of tb/ with the runs of tests/wrap/
+wrap:
+	scripts/own_check.sh wrap scripts/wrap_bench.sh
+
 # Four-state reset check
 xcheck:
 	scripts/own_check.sh xcheck scripts/xcheck.sh
@@ -30,12 +34,12 @@ early: place
 floorplan-targets: place
 	scripts/own_check.sh check_floorplan $(MAKE) --no-print-directory check_floorplan
 
-# Continuous integration: function, coverage and mutants, reset check, flow
-# through placement
+# Continuous integration: function, coverage and mutants, range-bit bench,
+# reset check, flow through placement
 #
 # The function checks and the reset check need one core each, so .ci/run
 # runs them beside synthesis and placement with make -j.
-test: mutants xcheck early floorplan-targets
+test: mutants wrap xcheck early floorplan-targets
 
 # Whole sign-off from a clean checkout
 #
@@ -44,6 +48,7 @@ test: mutants xcheck early floorplan-targets
 signoff: gds
 	scripts/own_check.sh scan_flush $(MAKE) --no-print-directory scan_flush
 	scripts/own_check.sh scan_flush_final $(MAKE) --no-print-directory scan_flush_final
+	scripts/own_check.sh wrap scripts/wrap_bench.sh
 	scripts/own_check.sh xcheck scripts/xcheck.sh
 	scripts/own_check.sh final_targets env CHECK_DB=$(FLOW_DIR)/10_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	scripts/own_check.sh clock_report $(MAKE) --no-print-directory clock_report

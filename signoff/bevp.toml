@@ -72,3 +72,17 @@ max = 14800
 workload = "test=workload"
 from_ns = "warm_window_start_ns"
 to_ns = "warm_window_end_ns"
+
+# The range-bit bench (scripts/wrap_bench.sh) against a range check that
+# misses bit 15 of either coordinate, which no run of the bench reaches
+[[fault]]
+name = "range_bit_x"
+patch = "tests/cases/range_bit_x.patch"
+command = "scripts/wrap_bench.sh"
+says = "beats differ"
+
+[[fault]]
+name = "range_bit_y"
+patch = "tests/cases/range_bit_y.patch"
+command = "scripts/wrap_bench.sh"
+says = "beats differ"
