@@ -10,9 +10,12 @@ block with seven SRAM macros, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 **`main` is signed off at commit 22e4dc6** by run r24
 (`runs/r24_clean_run.rst`): one `make signoff` from a clean clone with an
 empty `build/`, which passed every own check and ended `SIGNOFF PASS
-bevp: 28 passed`. The commits after 22e4dc6 change only documents and run
-records. Releases 1.0 and 1.1 are signed off as recorded under Releases
-below.
+bevp: 28 passed`. The commits after 22e4dc6 change no RTL, constraint or
+flow file: 3e01224 adds the range-bit bench (`make wrap`, `tb/README.rst`)
+and two `[[fault]]` entries to the sign-off configuration, and was checked
+only by `signoff run --only lock,design,faults` and CI, not by a whole
+sign-off run. Releases 1.0 and 1.1 are signed off as recorded under
+Releases below.
 
 ![Layout of run r24 (10_final at 22e4dc6, byte for byte r23's): macros dark grey, registers by unit (projection red, interpolation blue, pooling green, tags orange, fill purple, banks brown, output buffer teal, configuration magenta, sequencer yellow, homography table pink), other logic light grey](runs/r23_layout.png)
 
@@ -26,6 +29,7 @@ on the SRAMs rest on their typical-only Liberty views and are estimates.
 |---|---|---|---|
 | bench, every run | pass | 11 of 11 pass, `misses` and `resets_alone` with ERROR cleared or reset in mid-job | 6761e24, `signoff run --only lock,design,bench,coverage,mutants`; 22e4dc6, r24 sign-off |
 | warm throughput | at least 1.0 sample per cycle | 1.0 on the RTL; 1.0000 on the final netlist (`make netlist-throughput`) | 22e4dc6, r24 sign-off (workload) and r24 `make netlist-throughput` |
+| range-bit bench | pass, and fail on a range check that misses bit 15 | pass in 6,314 cycles; `signoff` faults check 2 of 2: both range-bit faults (x and y) make it print `beats differ` | 3e01224, `make wrap` and `signoff run --only lock,design,faults` |
 | coverage | 90% of lines and branches | 100% and 100% (833 lines, 270 branches) | 22e4dc6, r24 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 20 and 108 are equivalent, see `tb/README.rst`) | 22e4dc6, r24 sign-off |
 | four-state reset check | no unknown control output | pass | 22e4dc6, r24 own checks |
@@ -276,16 +280,17 @@ round, took 1 h 07 min to the verdict.
 
 | command | what it does |
 |---|---|
-| `make -j4 test` | the CI checks: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check; the function checks run beside the flow |
+| `make -j4 test` | the CI checks: `signoff run --only lock,design,bench,coverage,mutants`, the range-bit bench, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check; the function checks run beside the flow |
 | `make place` | synthesis, floorplan, power grid, scan flop replacement and placement, each stage redone only when the content of its inputs changes |
 | `make report` | timing reports of the placed design at SS and FF in both modes |
+| `make wrap` | the range-bit bench: the bench of `tb/` with the run of `tests/wrap/`, whose coordinates lie from 512 to 1,033 pixels |
 | `make scan scan_flush` | scan stitching and the flush simulation of every chain |
 | `make cts groute droute eco eco2 eco3 eco4 finish gds` | clock trees, global route with repair, detailed route, the timing ECO on the routed wires with a second detailed route, a second ECO round of threshold voltage swaps on the routed wires, which routes nothing, a hold round that puts delay cells before the last hold misses and routes the block again, the threshold voltage round again on the hold round's wires (`9_eco4`), the final database with fill and its DEF, and the GDS |
 | `make views` | the hand-off views (`doc/handoff.rst`) |
 | `make views-check` | reads every view back with the tool that uses it and compares its timing with the sign-off run of the same database |
 | `make netlist-throughput` | the testbench's workload on the final netlist of the views, which fails without the throughput figure |
 | `make scan_flush_final` | the flush simulation of every chain through the final netlist, with the tree stage's clock gate copies and the chain order of `7_cts.chains` |
-| `make signoff` | everything above from a clean checkout, the project's own checks (scan flush on the stitched and on the final netlist, four-state reset, floorplan and final targets, clock report), then the whole sign-off run |
+| `make signoff` | everything above from a clean checkout, the project's own checks (scan flush on the stitched and on the final netlist, range-bit bench, four-state reset, floorplan and final targets, clock report), then the whole sign-off run |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
 `.ci/run` (`make -j4 test`) took 17 min 53 s from a clean clone of 0cf617d
