@@ -315,7 +315,9 @@ e688fb5 it passed in 24 min 34 s and 23 min 11 s with an empty HOME,
 pinned to three cores beside the tree stage and the hold round of r22,
 from a clean clone of edf2166 in 29 min 27 s with an empty HOME,
 pinned to three cores beside r23's sign-off run, and from a clean clone of
-ea6dd75 in 24 min 59 s with an empty HOME and every core free.
+ea6dd75 in 24 min 59 s with an empty HOME and every core free, and from a
+clean clone of 3e01224, with the range-bit bench, in 14 min 36 s with an
+empty HOME and every core free.
 The back end after placement takes about four and a half hours and is not
 part of CI. In r10 the tree took 18 min, global route 15 min, detailed route
 88 min, the ECO 111 min, the final stage and GDS 5 min, and the sign-off run
